@@ -1,0 +1,285 @@
+lightship-axi plan
+==================
+
+lightship-axi connects eight accelerator AXI4 masters to one AXI4 port of the
+memory NoC of an ADAS domain controller. The SoC holds two copies, one for
+each LPDDR5 controller pair. It runs at 1.1 GHz on ASAP7 and is built as two
+levels: the partition ``port_slice``, which holds everything that belongs to
+one slave port and is hardened once and placed eight times, and the top
+``lightship_axi``, which holds the spine between the slices and the master
+port. The ports, registers and rules where requests meet are given in
+*lightship-axi interface*; this note gives the structure, the
+floorplan, the clocking and the sizes that follow from them.
+
+Data flow
+---------
+
+A request enters its slice at the slave port, is counted by the budget unit,
+and is split by the burst equalizer into subbursts of at most four beats that
+never cross a 64-byte line. Subbursts leave the slice on the spine side as
+credit-based requests. In the top they pass up to three spine stations to the
+east end, where one round-robin arbiter per direction grants one request a
+cycle to the master port.
+
+Write data waits in the slice's 64-beat write buffer. A write subburst is
+offered only once all its beats are buffered, so a slow master never holds
+the shared W bus. When the top grants the AW, its W scheduler records the
+port and beat count in the W order queue and sends ``w_release`` to the slice
+at the head of that queue as soon as the W bus is free for that many beats.
+The slice then sends the beats at a fixed latency. Releases are delayed per
+column so that every slice takes the same number of cycles from release to
+the top's W register, and the W bus is one OR-merged bus.
+
+R and B return on two broadcast buses with the 9-bit ID. Each slice takes the
+beats whose upper ID bits equal its number. The read buffer has space
+reserved for every read subburst in flight, and the write table keeps the
+final entry of a burst until its merged B has been accepted, so the top
+never stalls R or B.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - slice
+     - slave interface
+     - registers and skid buffers on all five channels, protocol assertions
+   * - slice
+     - budget unit
+     - AR and AW bursts per regulation period
+   * - slice
+     - burst equalizer
+     - splitter, read and write tables of ``OUTSTANDING`` entries, R sideband, B merge
+   * - slice
+     - write data buffer
+     - 64 beats, data in two SRAM macros, strobes and WLAST in flops
+   * - slice
+     - read data buffer
+     - 64 beats, data in two SRAM macros, RID, RRESP and RLAST in flops, four-entry output stage
+   * - slice
+     - write-stall monitor
+     - stall cycles per write burst against a programmed limit
+   * - slice
+     - ring node
+     - one ring stage, the slice's registers, the crossing to the core
+   * - slice
+     - BIST collars
+     - one per macro, mux to the BIST bus, compare, fail and done bits
+   * - top
+     - spine stations
+     - one register stage at each of the three column boundaries
+   * - top
+     - request queues and arbiters
+     - three entries per port and direction, round robin for AR and AW
+   * - top
+     - W scheduler
+     - W order queue, release, skid buffer
+   * - top
+     - return routing
+     - R and B broadcast buses
+   * - top
+     - master interface
+     - registers on every master port signal
+   * - top
+     - memory BIST controller
+     - March C- on all 32 macros at once
+   * - top
+     - ring ends, reset synchronizers, scan ports
+     - ends of the ring and the reset pipelines
+
+Write table
+~~~~~~~~~~~
+
+A write subburst takes an entry of the write table when it is issued. Every
+entry but the final one of its burst is freed when its own B arrives, and its
+response is carried into the burst's next entry, or into the splitter's
+response register if that subburst has not been issued yet. Only the final
+entry waits until the merged B has been accepted at the slave port. A burst
+of more subbursts than entries (an aligned 64-beat write makes 16) therefore
+keeps moving, and a long burst holds only one entry beyond the usual
+subburst life.
+
+Sizes and margins
+-----------------
+
+Round trip and table size
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round trip is the life of a table entry at the slice, from the issue of
+its subburst to its release. One beat a cycle needs as many beats in flight
+as the round trip is long. With ``OUTSTANDING`` entries of four beats each,
+the port holds full rate against a life of ``4 * OUTSTANDING`` cycles: 32
+cycles for the planned 8. For reads the life is the path to the master port
+(5 cycles from the slice output), the NoC's latency and the R path back (8
+cycles), so the NoC may take up to about 19 cycles. For writes the life also
+holds the W release loop and, for a final subburst, the return of the merged
+B. The read buffer of 64 beats holds sixteen 4-beat reservations, which is
+why ``OUTSTANDING`` stops at 16.
+
+Latency
+~~~~~~~
+
+Counted in core cycles without contention, for the farthest slice, where a
+station is one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stages
+     - Cycles
+     - Limit
+   * - AR or AW, slave port to master port
+     - slice input, equalizer, slice output, three stations, arbiter, master register
+     - 8
+     - 8
+   * - R, master port to slave port
+     - master register, three stations, slice input, buffer write, buffer read, slice output
+     - 8
+     - 9
+
+There is no spare cycle on AR and AW, so the equalizer issues the first
+subburst in the cycle after acceptance, and a station can be removed but
+never added. For AW the count starts when both the AW and the last W beat of
+its first subburst have been accepted.
+
+Slice area
+~~~~~~~~~~
+
+The slice is planned at about 25,000 cells. At about 0.13 um\ :sup:`2` per
+cell on ASAP7 that is 3,300 um\ :sup:`2`, and the four macros (8.36 by 28 um)
+add 936 um\ :sup:`2`. At 54% utilization the slice needs about
+7,900 um\ :sup:`2`, which is about 175 by 46 um. The first synthesis sets the
+real figure (see the runs).
+
+Strip
+~~~~~
+
+Four slices and three channels of at most 12 um make a row of about 730 um.
+The east end adds about 30 um for the arbiters, W scheduler, master interface
+and BIST controller. The height is two slice rows (92 um), the spine (70 um)
+and two edge rows of about 3 um for the top's port buffers, so about
+168 um. The strip is then about 760 by 168 um, or 4.5:1.
+
+Spine height
+~~~~~~~~~~~~
+
+About 1,530 signals cross the spine just west of the east end: eight request
+pairs of about 70 bits, the W bus (146 bits), the R bus (140), the B bus (12),
+credits, releases, the BIST bus, ring, scan ends and resets. The slices block
+M1 to M6 and M7 runs vertically, so the spine carries all horizontal top
+routing on M2, M4 and M6. M4 (48 nm pitch) and M6 (64 nm) give 36.5 tracks
+per micron together, so at a usable share of about 75% 1,530 signals need
+about 56 um. The top's own cells need M2, and the stations sit in the spine
+too, so we plan 70 um and size it from the global-route congestion of the
+first top placement.
+
+Station hop
+~~~~~~~~~~~
+
+A station hop spans one slice width plus a channel, at most about 190 um. At
+the slow corner a repeated wire of that length costs about 100 ps, which with
+the station's clock-to-output and the slice's input setup leaves most of the
+909 ps period.
+
+Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slice port except the straps and the static test pins is registered
+inside the slice, so its budgets are the same in both orientations. On the
+slave side the top's 320 ps at the die pin are followed by the edge buffer
+and a few microns of wire. On the spine side the other end is a station
+register or the east end at most one hop away. The budgets in the slice's own
+constraints are derived in *lightship-axi floorplan*, section Slice port budgets.
+
+Clocking
+--------
+
+``clk`` enters at the east edge and runs west along the spine as a trunk,
+with a tap at each slice's clock pin. The top's tree is balanced against the
+insertion delay that the slice's timing views give, so that flat timing
+matches. ``cfg_clk`` follows the same route and is not balanced to ``clk``.
+
+The ring and the core meet only in the ring nodes. Configuration reaches the
+core through a held word qualified by a synchronized toggle, and status
+returns the same way. These crossings are bounded by a maximum delay of one
+core period in the constraints.
+
+Resets
+~~~~~~
+
+``rst_n`` is synchronized once, with asynchronous assertion, and reaches every
+part of the core domain through the same number of registers, so the whole
+domain leaves reset at the 8th edge after the pin rises (K = 8). It enters
+reset just after the 6th edge after the pin falls. ``cfg_rst_n`` likewise
+leaves reset at the 4th ``cfg_clk`` edge.
+
+The minimum length of either reset is four cycles of its own clock. The
+synchronizers need two, and the reset must be seen by a ring node's crossing
+in the middle of a transfer, whose handshake toggles are registered twice in
+each direction, before the node can start its refresh. The refresh sends
+seven words, each a handshake of about four ``cfg_clk`` cycles (22 core
+cycles), so it is bounded by 400 core cycles with margin.
+
+``rst_n`` is asserted together with the resets of the NoC port and the
+accelerator masters. A core reset discards every outstanding transfer, and a
+NoC that kept running would return responses that match new requests with
+the same ID.
+
+Power
+-----
+
+Each slice has its own grid on M1 and M2 rails and M5 and M6 straps, with M5
+straps over the macros' M4 supply pins and power pins on M6. The top has M7,
+M8 and M9 straps, M7 dropping onto the slices' M6, and its own cell regions
+get rails and M5 and M6 straps like a slice. The static IR-drop budget of 3%
+is split as 1% inside the slice and 2% at the top, because the drops of the
+two levels add. Each macro counts as 2.5 mW. At the top, each hardened slice
+copy is loaded with the power of the slice's own sign-off run, so the top's
+grid carries the current of all 32 macros and all slice cells.
+
+Test
+----
+
+Scan
+~~~~
+
+Every register is scanned except the reset synchronizers and the first stages
+of crossing synchronizers. Each slice has three chains and the top six, 30 in
+all against a limit of 32. A slice has about 4,500 ``clk`` flops and about
+120 ``cfg_clk`` flops, so a chain may change clock once, at its end, from
+``clk`` to ``cfg_clk`` through a lockup latch (DLLx1). Three slice chains are
+then about 1,540 flops each, and the top's six chains should hold about 1,400
+to 1,700 flops each to stay within 10%; the chain lengths are set at
+stitching from the measured flop counts. Clock gates are ASAP7 ICG cells
+behind a wrapper, with the test enable on ``test_mode``. The collars hold both
+macro enables low while ``test_mode`` is high.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- takes ten operations per word. With 64 words and two backgrounds a
+run takes 2 x 10 x 64 = 1,280 operations, one a cycle, plus a short tail for
+the last compares to pass the stations and collars: about 1,300 cycles
+against the 5,000 allowed. All 32 macros run at once from one broadcast bus.
+Every macro input is driven by a flop through the collar mux alone and every
+macro output goes straight into a flop. With the macro's 218 ps access and
+50 ps setup, both taken 10% slower because the view is typical only, the read
+path keeps about 600 ps of slack, well above the required 45 ps.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis gets LVT first and SLVT only for repair, which keeps SLVT below 28%
+of the cells.
+
+Protocol model
+--------------
+
+The ordering rules are the block's main job, so they were model-checked
+before the equalizer and the W scheduler were settled. The models, what they
+cover and what they found are described in *lightship-axi protocol model*.
