@@ -1,6 +1,6 @@
 // One slave port of lightship-axi, from the AXI4 slave port to the spine.
 module port_slice #(
-  parameter int OUTSTANDING = 8
+  parameter int OUTSTANDING = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
