@@ -100,8 +100,10 @@ and 4 to 7 on the south edge.
 REGION and USER are not implemented. Every port follows the AXI4 handshake
 rules. The masters must keep the AXI4 rules as well: a burst does not cross a
 4 KB boundary, WRAP bursts have 2, 4, 8 or 16 beats, W beats of a write come in
-AW order. The block does not check these rules; where a master breaks one, the
-outcome is undefined except where stated below.
+AW order. The block does not check these rules. Where a master breaks one (a SIZE wider
+than the bus, a WRAP of another length, a burst across 4 KB), the data and
+responses are undefined, but the port does not hang: every burst still gets
+its responses.
 
 Bursts and subbursts
 ~~~~~~~~~~~~~~~~~~~~
@@ -119,7 +121,7 @@ an INCR burst may be unaligned, the others are aligned to the size.
   ends where the address wraps to the start of the wrap container. Each
   subburst is sent as INCR.
 * FIXED: subbursts of at most four beats, each FIXED at the burst's address.
-* Burst type 3 (reserved) is treated as INCR.
+* Burst type 3 (reserved) is treated as INCR, also for an unsplit exclusive.
 * Exclusive bursts (LOCK high) that are at most 16 beats and at most 128
   bytes are never split: one request with the burst's own address, length and
   type. An exclusive burst beyond those limits is not a legal exclusive; it is
@@ -181,10 +183,12 @@ AWREADY with WRITE_BUDGET. A budget of 0 blocks that direction. The count is
 per burst, whatever its length, and a burst that has been accepted always
 completes: W beats are never held back by the budget.
 
-A period starts when the core leaves reset, when PERIOD cycles have passed,
-and whenever a write to CONTROL, PERIOD, READ_BUDGET or WRITE_BUDGET reaches
-the core. A new period clears both counts, so a change mid-period takes
-effect at once and starts a fresh period.
+A period starts in the second cycle after the core leaves reset, when PERIOD
+cycles have passed, and in the cycle after a write to CONTROL, PERIOD,
+READ_BUDGET or WRITE_BUDGET reaches the core (handshakes in the cycle of the
+load still count in the old period). A new period clears both counts, so a
+change mid-period takes effect at once and starts a fresh period. The
+refresh after either reset loads every register and so also starts a period.
 
 Write-stall monitor
 ~~~~~~~~~~~~~~~~~~~
@@ -196,7 +200,10 @@ handshake, every cycle in which WVALID is low counts as a stall cycle of that
 burst. When a burst's stall cycles exceed STALL_LIMIT, the port sets
 STALL_STATUS.flag, stores the burst's ID in STALL_STATUS.id and adds one to
 STALL_STATUS.count (saturating at 255). Each burst is counted at most once.
-W beats sent ahead of their AW are not stall cycles of any burst.
+W beats sent ahead of their AW are not stall cycles of any burst. The
+monitor tracks up to eight accepted bursts whose data is not complete; a
+burst accepted while eight are tracked is not monitored. A refresh after
+either reset clears STALL_STATUS.
 
 Master port
 -----------
@@ -206,7 +213,8 @@ LEN of 8 bits. Every output is driven from a register.
 
 * IDs: ``m_axi_arid = {N[2:0], s_arid[5:0]}`` for port N, and the same for AW.
   R and B beats are routed back by the upper three ID bits.
-* LEN is at most 3, except for an unsplit exclusive (at most 15).
+* LEN is at most 3, except for an unsplit exclusive (at most 15), so
+  ``m_axi_awlen[7:4]`` and ``m_axi_arlen[7:4]`` are always 0.
 * AR and AW requests from different ports are granted by two round-robin
   arbiters, one request per cycle each. The port granted last gets the lowest
   priority next; after reset port 0 has the highest. A port that keeps
@@ -290,8 +298,10 @@ Each node counts the bytes of a frame and returns to byte 0 after the fourth
 byte or after any cycle with valid low. A node that is not addressed passes
 the frame unchanged. The addressed node passes a write frame unchanged and
 writes the register; on a read it replaces bytes 2 and 3 with the register's
-value. Unknown addresses read as 0 and ignore writes. A frame whose command has
+value, taken from one sample of the register at byte 2. Unknown addresses
+read as 0 and ignore writes. A frame whose command has
 bits 6:4 set, or a node number above 8, is passed unchanged by every node.
+No frame may be sent while the ring is in reset.
 
 Slice registers (node N = slice N)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,6 +423,9 @@ with a checkerboard background, one operation per core cycle. BIST_STATUS.busy
 is high during the run, BIST_STATUS.done is set at its end and BIST_CYCLES
 then holds its length, about 1,300 cycles and never more than 5,000. Each
 slice's BIST_STATUS shows done and fail for its four macros; fail is sticky
-until the next start. A start with ``mbist_en`` low is ignored. After a BIST
+until the next start. The top's done is set when the last operation has been
+issued, and each slice's done bits follow a few cycles later, so the result
+is final once every slice shows done. A start with ``mbist_en`` low, or
+during a run, is ignored. After a BIST
 run the buffers hold test patterns, and a core reset is needed before
 functional traffic.
