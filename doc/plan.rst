@@ -103,6 +103,27 @@ of more subbursts than entries (an aligned 64-beat write makes 16) therefore
 keeps moving, and a long burst holds only one entry beyond the usual
 subburst life.
 
+The protocol models settled the details of this scheme:
+
+- A freed non-final entry passes on the merge of the response it already
+  holds and its own B.
+- The entry of a subburst issued in the same cycle as a carry takes the
+  splitter's register merged with that carry, rather than stalling the issue
+  for a cycle, which would cost AW latency.
+- An R beat or a B belongs to the oldest entry with its ID that still waits
+  for it; a final entry that holds its merged B for BREADY is skipped. Age
+  follows issue order, not slot number, and a freed slot is reused from the
+  next cycle.
+- The splitter's register is cleared when a burst's first subburst is issued
+  and takes carries only while the burst's next subburst is unissued.
+- Merged B responses are offered from the oldest final entry that holds one.
+- A write subburst is issued no earlier than the cycle after its last W beat
+  was accepted.
+- W release counts the beats in flight and may start in the cycle in which
+  the previous release sends its last beat. With a skid of the release
+  latency plus the largest unsplit burst (16 beats) the skid never
+  overflows.
+
 Sizes and margins
 -----------------
 
