@@ -1,0 +1,118 @@
+include tools/tools.mk
+
+BUILD ?= build
+SLICE := $(BUILD)/port_slice
+SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_NETLIST := $(SLICE)/synth/port_slice.v
+SLICE_SDC := $(wildcard constraints/port_slice_*.sdc) constraints/derates.sdc
+FLOW_LIB := flow/lib/session.tcl flow/lib/libraries.tcl flow/lib/save.tcl flow/lib/reports.tcl flow/port_slice/setup.tcl
+TOP := $(BUILD)/lightship_axi
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_NETLIST := $(TOP)/synth/lightship_axi.v
+TOP_SDC := $(wildcard constraints/lightship_axi_*.sdc) constraints/derates.sdc
+SLICE_ENV := LEVEL=port_slice BUILD_DIR=$(SLICE) NETLIST=$(SLICE_NETLIST)
+SHELL := /bin/bash
+
+include tools/equiv.mk
+
+.PHONY: all synth-slice synth-top floorplan-slice place-slice clock-slice abstract-slice equiv-slice early-slice check-floorplan check-floorplan-bad ci-flow picture-slice clean
+
+all: synth-top place-slice clock-slice abstract-slice equiv-slice check-floorplan picture-slice
+
+# SYNTHESIS
+synth-slice: $(SLICE_NETLIST)
+
+$(SLICE_NETLIST): $(SLICE_RTL) $(SYNTH_SCRIPT) $(SLICE_SDC)
+	@test -n "$(filter %port_slice.sv,$(SLICE_RTL))" || { echo "port_slice RTL is missing"; exit 1; }
+	mkdir -p $(SLICE)/synth
+	$(SYNTH) $(SYNTH_SCRIPT) port_slice $(SLICE)/synth constraints/port_slice_func.sdc $(THREADS) \
+	  "$(SYNTH_DONT_USE_SLICE)" "" "" $(SLICE_RTL) > $(SLICE)/synth.log 2>&1 || { tail -20 $(SLICE)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SLICE)/synth.log
+
+# The top is synthesized against the slice's slow view, for its cell count and
+# an early look at its paths; its layout comes later.
+synth-top: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(SLICE)/abstract/port_slice_SS.lib
+	@test -n "$(filter %lightship_axi.sv,$(TOP_RTL))" || { echo "lightship_axi RTL is missing"; exit 1; }
+	mkdir -p $(TOP)/synth
+	$(SYNTH) $(SYNTH_SCRIPT) lightship_axi $(TOP)/synth constraints/lightship_axi_func.sdc $(THREADS) \
+	  "$(SYNTH_DONT_USE)" "" "$(SLICE)/abstract/port_slice_SS.lib" $(TOP_RTL) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(TOP)/synth.log
+
+# SLICE LAYOUT
+# Each stage saves a database and a DEF, and the next one starts from it.
+floorplan-slice: $(SLICE)/1_floorplan.odb
+place-slice: $(SLICE)/5_detail.odb
+
+$(SLICE)/1_floorplan.odb: $(SLICE_NETLIST) $(FLOW_LIB) flow/port_slice/floorplan.tcl flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/grid.tcl
+	$(SLICE_ENV) $(PNR) flow/port_slice/floorplan.tcl > $(SLICE)/1_floorplan.log 2>&1 || { tail -20 $(SLICE)/1_floorplan.log; exit 1; }
+
+$(SLICE)/2_scan.odb: $(SLICE)/1_floorplan.odb flow/lib/scan_swap.tcl
+	$(SLICE_ENV) $(PNR) flow/lib/scan_swap.tcl > $(SLICE)/2_scan.log 2>&1 || { tail -20 $(SLICE)/2_scan.log; exit 1; }
+
+$(SLICE)/3_global.odb: $(SLICE)/2_scan.odb flow/lib/global_place.tcl
+	$(SLICE_ENV) $(PNR) flow/lib/global_place.tcl > $(SLICE)/3_global.log 2>&1 || { tail -20 $(SLICE)/3_global.log; exit 1; }
+
+$(SLICE)/4_repair.odb: $(SLICE)/3_global.odb flow/lib/repair.tcl
+	$(SLICE_ENV) $(PNR) flow/lib/repair.tcl > $(SLICE)/4_repair.log 2>&1 || { tail -20 $(SLICE)/4_repair.log; exit 1; }
+
+$(SLICE)/5_detail.odb: $(SLICE)/4_repair.odb flow/lib/detail_place.tcl
+	$(SLICE_ENV) $(PNR) flow/lib/detail_place.tcl > $(SLICE)/5_detail.log 2>&1 || { tail -20 $(SLICE)/5_detail.log; exit 1; }
+
+# VIEWS FOR THE TOP
+# One session a corner, so that each model has its own corner's delays, taken
+# behind the slice's clock tree.
+abstract-slice: $(SLICE)/abstract/port_slice_SS.lib $(SLICE)/abstract/port_slice_TT.lib $(SLICE)/abstract/port_slice_FF.lib
+
+ABSTRACT_STAGE ?= 6_clock
+$(SLICE)/abstract/port_slice_%.lib: $(SLICE)/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
+	$(SLICE_ENV) CORNERS=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR) flow/lib/abstract.tcl > $(SLICE)/abstract_$*.log 2>&1 || { tail -20 $(SLICE)/abstract_$*.log; exit 1; }
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL; the rule is in the tools' include.
+equiv-slice: $(SLICE)/equiv_5_detail/report.json
+
+# FLOORPLAN AND SCAN TARGETS
+CHECK_STAGE ?= 5_detail
+check-floorplan: $(SLICE)/$(CHECK_STAGE).odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py flow/port_slice/setup.tcl $(SLICE)/$(CHECK_STAGE).def --start $(SLICE)/1_floorplan.def \
+	  $(if $(filter 3_global,$(CHECK_STAGE)),,--legalized) \
+	  | tee $(SLICE)/check_floorplan_$(CHECK_STAGE).txt; exit $${PIPESTATUS[0]}
+
+# The script must reject a floorplan that breaks the targets.
+check-floorplan-bad: scripts/check_floorplan.py
+	! python3 scripts/check_floorplan.py flow/port_slice/setup.tcl tests/cases/check_floorplan/bad_slice.def
+
+# EARLY SIGN-OFF
+early-slice: $(SLICE)/5_detail.odb
+	signoff run -j $(THREADS) signoff/port_slice.toml --early $(SLICE)/5_detail.def --out $(BUILD)/signoff/port_slice.early
+
+# CI
+# Synthesis and the slice through global placement, held to its constraints in
+# every mode, then equivalence of that netlist and the floorplan targets.
+ci-flow: $(SLICE)/3_global.odb
+	for mode in func mbist shift; do \
+	  $(SLICE_ENV) MODE=$$mode $(PNR) flow/lib/ci_checks.tcl > $(SLICE)/ci_$$mode.log 2>&1 || { tail -20 $(SLICE)/ci_$$mode.log; exit 1; }; \
+	  ! grep -E "$(UNMATCHED_CONSTRAINT)" $(SLICE)/ci_$$mode.log || { echo "a constraint matches nothing ($$mode)"; exit 1; }; \
+	done
+	$(MAKE) $(SLICE)/equiv_3_global/report.json
+	$(MAKE) check-floorplan CHECK_STAGE=3_global
+	$(MAKE) check-floorplan-bad
+
+# CLOCK TREE
+# Built and repaired on the placed slice; routing follows in a later stage.
+clock-slice: $(SLICE)/6_clock.odb
+
+$(SLICE)/6_clock.odb: $(SLICE)/5_detail.odb flow/port_slice/clock.tcl
+	$(SLICE_ENV) $(PNR) flow/port_slice/clock.tcl > $(SLICE)/6_clock.log 2>&1 || { tail -20 $(SLICE)/6_clock.log; exit 1; }
+
+# PICTURE
+picture-slice: $(SLICE)/port_slice_placed.png
+
+$(SLICE)/port_slice_placed.png: $(SLICE)/5_detail.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(SLICE)/5_detail.def PICTURE_PNG=$@ $(PICTURE) flow/lib/picture.tcl > $(SLICE)/picture.log 2>&1
+
+clean:
+	rm -rf $(SLICE) $(TOP)/synth
+-include flow/lightship_axi.mk

@@ -1,0 +1,58 @@
+# ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival cfg_clk]
+
+# SLAVE PORTS
+set slave_inputs [get_ports s*_axi_* -filter "direction == input"]
+set slave_outputs [get_ports s*_axi_* -filter "direction == output"]
+set_input_delay {*}$core -max 320 $slave_inputs
+set_input_delay {*}$core -min 0 $slave_inputs
+set_output_delay {*}$core -max 320 $slave_outputs
+set_output_delay {*}$core -min 0 $slave_outputs
+
+# MASTER PORT
+set master_inputs [get_ports m_axi_* -filter "direction == input"]
+set master_outputs [get_ports m_axi_* -filter "direction == output"]
+set_input_delay {*}$core -max 450 $master_inputs
+set_input_delay {*}$core -min 0 $master_inputs
+set_output_delay {*}$core -max 450 $master_outputs
+set_output_delay {*}$core -min 0 $master_outputs
+
+# CONFIGURATION RING
+set ring_inputs [get_ports {cfg_in_valid cfg_in_data*}]
+set ring_outputs [get_ports {cfg_out_valid cfg_out_data*}]
+set_input_delay {*}$ring -max 2000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 2000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# TEST PINS
+# Static in operation and held by case analysis; the tester's scan ports get the
+# master port's budget.
+set test_inputs [get_ports {test_mode scan_en mbist_en scan_in*}]
+set_input_delay {*}$core -max 450 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 450 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# RESET PINS
+# Both resets are asynchronous at the pins and enter reset synchronizers that
+# assert at once; their release is bounded to one core period into the first stage.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports cfg_rst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# CROSSINGS BETWEEN CLK AND CFG_CLK
+# The ring ends pass words behind synchronized handshakes; bound the data to one
+# core period.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+source constraints/derates.sdc

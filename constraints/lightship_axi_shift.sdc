@@ -1,0 +1,38 @@
+# SHIFT CLOCKS
+# The tester drives both clock ports from one 100 MHz waveform, so a chain may
+# pass from clk to cfg_clk through its lockup latch and be timed as one domain.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# SCAN SHIFT MODE
+# Test mode holds the clock gates open and the macro enables low, scan_en
+# selects the scan inputs, and the BIST bus stays off while the chains shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports mbist_en]
+
+# ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival cfg_clk]
+
+# TESTER PORTS
+set ring_inputs [get_ports {cfg_rst_n cfg_in_valid cfg_in_data*}]
+set ring_outputs [get_ports {cfg_out_valid cfg_out_data*}]
+set core_inputs [get_ports {rst_n s*_axi_* m_axi_* mbist_en test_mode scan_en scan_in*} -filter "direction == input"]
+set core_outputs [get_ports {s*_axi_* m_axi_* scan_out*} -filter "direction == output"]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$ring -max 2000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 2000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+source constraints/derates.sdc

@@ -1,0 +1,57 @@
+# ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival cfg_clk]
+
+# SLAVE PORT
+# The top's 320 ps at the die pin plus its edge buffer and the wire to our pin.
+set slave_inputs [get_ports s_axi_* -filter "direction == input"]
+set slave_outputs [get_ports s_axi_* -filter "direction == output"]
+set_input_delay {*}$core -max 360 $slave_inputs
+set_input_delay {*}$core -min 0 $slave_inputs
+set_output_delay {*}$core -max 360 $slave_outputs
+set_output_delay {*}$core -min 0 $slave_outputs
+
+# SPINE REQUESTS, W, R AND B
+# One station hop of repeated wire from or to a station register.
+set spine_inputs [get_ports {rst_n ar_credit aw_credit w_release r_in_* b_in_* mbist_valid mbist_write mbist_addr* mbist_pattern* mbist_clear mbist_finish}]
+set spine_outputs [get_ports {ar_req_* aw_req_* w_out_*}]
+set_input_delay {*}$core -max 200 $spine_inputs
+set_input_delay {*}$core -min 0 $spine_inputs
+set_output_delay {*}$core -max 200 $spine_outputs
+set_output_delay {*}$core -min 0 $spine_outputs
+
+# STRAPS AND TEST PINS
+# The strap is tied at the top. Its paths into the ring domain fall under the
+# crossing bound below.
+set test_inputs [get_ports {slice_index* test_mode scan_en mbist_en scan_in*}]
+set_input_delay {*}$core -max 200 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 200 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# CONFIGURATION RING
+set ring_inputs [get_ports {cfg_rst_n cfg_in_valid cfg_in_data*}]
+set ring_outputs [get_ports {cfg_out_valid cfg_out_data*}]
+set_input_delay {*}$ring -max 2000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 2000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# CROSSINGS BETWEEN CLK AND CFG_CLK
+# The ring node passes configuration and status as held words behind synchronized
+# handshakes, and the resets cross the same way; bound the data to one core period.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+source constraints/derates.sdc
+
+# REGISTER FILES
+# The register file has a typical view only, so it gets twice the cells' margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]

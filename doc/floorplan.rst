@@ -1,0 +1,337 @@
+lightship-axi floorplan
+=======================
+
+The slice ``port_slice`` is one die, hardened once and placed eight times in
+the strip, four copies north of the spine in R0 and four south of it in MX.
+Its slave port faces the outer edge of the strip and its spine side faces the
+spine, so in R0 the slave port is on the north edge and the spine side on the
+south edge. This note derives the slice's outline, macro and pin placement,
+power grid and port budgets. The layout scripts that build it are under
+``flow/``, and the measured figures of each run are in ``runs/``.
+
+Slice outline
+-------------
+
+The outline follows the synthesized netlist. The core holds the cells and the
+four register files at 54% utilization, and its height is solved so that the
+strip comes out at 4.5:1 with four slices and three 12 um channels in a row, a
+30 um east end, a 70 um spine and two 3 um edge rows:
+
+.. math::
+
+   \frac{4 (w + 2m) + 3 \cdot 12 + 30}{2 (h + 2m) + 70 + 2 \cdot 3} = 4.5,
+   \qquad w \, h = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.54}
+
+where *m* is the 0.54 um margin between die and core. The height is rounded
+to an even number of 0.27 um rows and the width to eight 0.054 um sites.
+
+.. list-table:: Slice outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cells (``OUTSTANDING`` = 16)
+     - 16,241, of which 5,970 registers
+   * - cell area
+     - 2,730.9 um\ :sup:`2`
+   * - four register files (8.36 x 28 um)
+     - 936.3 um\ :sup:`2`
+   * - core
+     - 163.73 x 41.58 um
+   * - die
+     - 164.81 x 42.66 um
+   * - strip with these slices
+     - 725.2 x 161.3 um, 4.50:1
+
+The planned estimate was 25,000 cells and a 175 x 46 um slice. The RTL
+synthesizes to about two thirds of that, so the slice is smaller and the strip
+keeps its ratio. The outline is recomputed from each synthesis until the top's
+floorplan fixes it.
+
+Register files
+--------------
+
+The four ``fakeregfile_64x64`` macros stand upright at mid-height in two pairs.
+The write FIFO's pair is in the west half, under the slave port's W channel and
+above ``w_out_*``; the read FIFO's pair is in the east half, above
+``r_in_*`` and under the slave port's R channel. The floorplan script tells the
+pairs apart by tracing each macro's ``wdata_in[0]`` back through a few register
+stages to ``s_axi_wdata`` or ``r_in_data``.
+
+In each pair the west macro is placed R0 and the east one MY, back to back
+with 1.08 um between them. Their pins, all on one edge in M4, then face out to
+open logic on both sides, so neither the slave-side nor the spine-side paths
+go round a macro. Every macro sits on the placement grid (0.054 um sites,
+0.27 um rows) and is fixed.
+
+Each macro has a halo of 1.08 um beside its edges and 0.54 um above and below
+it, with no rows and a placement blockage over it. The rows beyond the pin
+edge are free for the hold buffers of the macro inputs: at about five buffers
+on each of the 78 switching inputs of a macro, 390 buffers of about
+0.06 um\ :sup:`2` fit into a strip of a few microns along the 28 um edge.
+
+Pins
+----
+
+Pins are placed by script in channel groups along each edge, on M5 tracks, and
+stay within M1 to M6. With MX copies south of the spine the x order of the
+pins is kept, so a column's two slices meet their station with equal wires.
+
+.. list-table:: Pin groups, west to east
+   :header-rows: 1
+
+   * - Edge
+     - Groups
+   * - north (slave port)
+     - W, AW, B, AR, R
+   * - south (spine side)
+     - ``w_out_*``, ``w_release``, ``aw_req_*`` and ``aw_credit``, clocks and
+       resets, ring, BIST bus, strap and test pins, ``ar_req_*`` and
+       ``ar_credit``, ``b_in_*``, ``r_in_*``
+
+W data sits over the write FIFO and R data over the read FIFO. The clocks
+enter at the middle of the spine side, where the top's trunk taps them.
+
+Power grid
+----------
+
+.. list-table:: Slice grid
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018, 0.54
+   * - M5
+     - core straps, ending at the core edge clear of the M5 signal pins
+     - 0.12, 5.4
+   * - M5
+     - straps over the register files, dropping onto their M4 supply bars
+     - 0.12, 1.08
+   * - M6
+     - core straps, ending at the die edge as the slice's supply pins
+     - 0.288, 4.32
+
+Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along each row, inside the
+30 um that the kit allows.
+
+Slice port budgets
+------------------
+
+Every slice port except the strap and the static test pins is registered
+inside the slice, so its budgets are the same in R0 and MX. Budgets count from
+the mean clock arrival at the slice's registers.
+
+.. list-table:: Slice port budgets (func and mbist)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - ``s_axi_*``
+     - ``clk``
+     - 0 to 360
+     - 0 to 360
+   * - spine side (requests, W, R, B, credits, release, BIST bus, ``rst_n``)
+     - ``clk``
+     - 0 to 200
+     - 0 to 200
+   * - ``slice_index``, ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 0 to 200
+     - 0 to 200
+   * - ring (``cfg_in_*``, ``cfg_out_*``, ``cfg_rst_n``)
+     - ``cfg_clk``
+     - 0 to 2000
+     - 0 to 2000
+
+In shift mode every port has 2000 ps of the 10 ns period.
+
+The slave side takes the top's 320 ps at the die pin and adds 40 ps for the
+top's edge buffer and the few microns of wire from it to our pin, so the slice
+sees 360 ps in and out.
+
+The spine side sees a station register at most one hop away. A hop is at most
+190 um, about 100 ps of repeated wire at SS. The station's clock-to-output
+is that of a scan flop, 65 to 80 ps at SS in our own placement, and we allow
+25 ps for skew between the station's clock and the slice's clock pin, which
+makes 200 ps for inputs. For outputs the hop's 100 ps, the station's setup of
+about 25 ps and the same 25 ps of skew come to 150 ps, and we give the top the
+same 200 ps, which leaves it 50 ps. The slice's own port paths are short: at
+placement the worst input path has 212 ps of slack and the worst output path
+293 ps.
+
+The strap is tied at the top, and its paths into the ring domain fall under
+the crossing bound of one core period, like the ring node's handshakes.
+Minimum delays are 0, which is conservative for hold inside the slice.
+
+Scan
+----
+
+Synthesis maps every register to ``DFFHQNx*``, which has the scan twin
+``SDFHx*`` of the same size and output polarity. After the floorplan a script
+swaps every such flop for its twin, keeping name, clock, data and output,
+ties the scan enable to ``scan_en`` and the scan input to the flop's own output
+until the chains are stitched. The first stages of synchronizers (named
+``meta`` by the wrapper) stay plain. Three chains per slice are stitched by
+location after a first global placement, in a later stage.
+
+Top
+---
+
+The top ``lightship_axi`` is a strip of two rows of four slices with the spine
+between them and the east end beyond the last column. Slices 0 to 3 stand
+north of the spine from west to east in R0, and slices 4 to 7 below them in
+MX, so that slice N and slice N+4 form column N and every slice turns its
+spine side to the spine. The slices are found by their master, not by name,
+and placed on a 0.432 um grid in x, which is a whole number of sites and of
+M3 and M5 tracks, so that every slice pin lands on a track of the top.
+
+Strip size
+~~~~~~~~~~
+
+The strip is built up from the slice abstract, the spine and the edge rows,
+and the width follows from the 4.5:1 ratio:
+
+* Core height: two edge rows, two slices and the spine. Both edge rows must
+  hold one pair of M6 straps at mid-height, so the core height less one edge
+  row is rounded to a whole number of the top's M6 pitch (8.64 um), and the
+  spine takes up the rounding.
+* Die: the core plus 0.432 um in x and 0.54 um in y, so that no strap of the
+  top reaches the pins on the die edge.
+* Width: 4.5 times the die height, rounded up to 0.432 um. What the slices and
+  channels leave east of column 3 is the east end, which must be at least
+  30 um wide, or the floorplan script stops.
+
+.. list-table:: Strip from the slice abstract of 157.464 x 39.96 um
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 680.40 x 151.20 um, 4.50:1
+   * - slice pitch in a row
+     - 162.00 um (slice and channel, rounded up to 0.432 um)
+   * - channels between slices of a row
+     - 4.32 um
+   * - spine
+     - 63.72 um
+   * - edge rows, north and south
+     - 3.24 um (12 rows)
+   * - east end
+     - 34.34 um
+
+The slice outline above was solved with 12 um channels and a 30 um east end.
+We keep the channels narrow and give the difference to the east end, where
+the master port's logic sits.
+
+Spine height
+~~~~~~~~~~~~
+
+The slices block M1 to M6 and M7 runs vertically, so all horizontal top
+routing goes through the spine on M2, M4 and M6. The plan counted about
+1,530 signals at the spine's busiest point and set the spine at about 70 um
+until the first global route. We sized it from the nets whose global-route
+guides cross the spine, counted every 20 um along it, against three quarters
+of the spine's tracks (the router's layer adjustment of 0.25 holds back the
+rest):
+
+.. list-table:: Spine tracks and the busiest crossing, by spine height
+   :header-rows: 1
+
+   * - Spine (um)
+     - Tracks M2, M4, M6
+     - Busiest crossing (nets)
+     - Share of the derated tracks
+     - Global-route overflow (tracks)
+   * - 72.36
+     - 1,877, 1,508, 1,130
+     - 1,366 at x = 410 um
+     - 47%
+     - 1
+   * - 63.72
+     - 1,653, 1,328, 995
+     - 1,335 to 1,546 at x = 410 to 490 um
+     - 51 to 59%
+     - 38 to 100
+
+The busiest crossing is in column 2, near the boundary with column 3, where
+the placer puts the request queues, both arbiters and the W scheduler. East of
+column 3 only the granted requests and the W, R and B buses remain, about 500
+nets. At 63.72 um the overflow is a few tracks on the edges next to the slice
+pin rows, and no part of the die is over the router's capacity. One M6 pitch
+less (55.08 um) leaves no east end at 4.5:1. We therefore take 63.72 um, the
+lowest spine that keeps the ratio and a 30 um east end and still routes.
+
+Pins
+~~~~
+
+.. list-table:: Top pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north
+     - ``s0_axi_*`` to ``s3_axi_*``, each pin straight above the slice pin that
+       it feeds, on the same layer (M5)
+   * - south
+     - ``s4_axi_*`` to ``s7_axi_*``, each straight below its slice pin
+   * - east, M4, from south to north
+     - ``m_axi_ar*``, ``m_axi_r*``, test and scan pins, ``clk`` and ``rst_n``,
+       the ring (``cfg_*``), ``m_axi_b*``, ``m_axi_aw*``, ``m_axi_w*``
+
+The slave ports are placed from the slice pins found on each instance, so
+they follow any change of the slice's pin order. The port buffers sit in the
+edge rows, a few microns from both ends of each net. The clocks enter near the
+middle of the east edge, level with the spine, where the trunk runs west.
+
+Channels and rows
+~~~~~~~~~~~~~~~~~
+
+Every slice port is on its north or south edge, so nothing crosses the
+channels. The rows are cut half a channel on each side of a slice, which
+leaves the channels without rows, and one row above and below each slice.
+Taps stand every 25 um along the rows of the spine, the east end and the edge
+rows.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch (um)
+   * - M1, M2
+     - rails along the rows of the spine, east end and edge rows
+     - 0.018, 0.54
+   * - M5
+     - straps in the top's cell regions
+     - 0.12, 5.4
+   * - M6
+     - straps in the top's cell regions, one pair in each edge row
+     - 0.288, 8.64
+   * - M7
+     - straps over the whole core, dropping onto the slices' M6 pins
+     - 0.544, 10.8
+   * - M8
+     - straps
+     - 1.6, 21.6
+   * - M9
+     - straps, the top's supply pins
+     - 1.6, 21.6
+
+The M6 pitch is twice the slice's, because the spine is short of horizontal
+tracks and carries few cells. The vias between M6 and M7 get a cut pitch of
+0.34 x 0.08 um and those between M8 and M9 one of 0.114 um, since the default
+arrays break the cut spacing rules. The grid generator would run the core's
+M5 and M6 straps straight across a slice, where an M6 strap shorts to the
+slice's own pins, so M5 and M6 are fenced off over the slices and their
+channels while the grid is built. Both supply nets then read as fully
+connected. The platform gives M8 and M9 no resistance, so the placement
+script sets the extraction rules' figures for them. The static drop of the top
+grid has not been analysed yet.

@@ -1,0 +1,63 @@
+# Behind a clock tree the port budgets count from the mean arrival, and the
+# model carries the tree's insertion delay for the top to balance against.
+set stage_in $::env(ABSTRACT_STAGE)
+set ::clock_tree_built [string match 6_* $stage_in]
+
+# VIEW CONSTRAINTS
+# The mode's SDC with the files it sources, less its driving cells: the top's
+# own netlist drives the slice's pins, and a driving cell on the clock port
+# would be counted into every arc of the model.
+proc without_drivers {path} {
+  set text ""
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*source\s+(constraints/\S+)} $line -> inner]} {
+      append text [without_drivers $inner]
+    } elseif {![string match *set_driving_cell* $line]} {
+      append text "$line\n"
+    }
+  }
+  close $handle
+  return $text
+}
+source flow/$::env(LEVEL)/setup.tcl
+file mkdir $build/abstract
+set handle [open $build/abstract/${design}_view.sdc w]
+puts -nonewline $handle [without_drivers $sdc]
+close $handle
+set sdc_override $build/abstract/${design}_view.sdc
+source flow/lib/session.tcl
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+# TIMING MODEL
+# One corner is loaded, so the model carries that corner's delays alone.
+set corner [lindex $corners 0]
+write_timing_model -corner $corner -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
+
+# OUTLINE AND PIN ORDER
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set order {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set edge [expr {[$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : [$box xMin] <= [$die xMin] ? "west" : "east"}]
+    lappend order [list $edge $x $y [$bterm getName] [[lindex [$bterm getBPins] 0] getBoxes]]
+  }
+  set handle [open $build/abstract/$design.pins w]
+  puts $handle [format "%-6s %10s %10s %-6s %s" edge x_um y_um layer port]
+  set order [lsort -index 0 [lsort -real -index 2 [lsort -real -index 1 $order]]]
+  foreach pin $order {
+    lassign $pin edge x y name boxes
+    set layer [[[lindex $boxes 0] getTechLayer] getName]
+    puts $handle [format "%-6s %10.3f %10.3f %-6s %s" $edge $x $y $layer $name]
+  }
+  close $handle
+}

@@ -1,0 +1,13 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $::env(PICTURE_DEF)
+
+# The router draws no pictures; this script runs in OpenROAD itself. Supply
+# wires would hide the cells, so they are left out.
+save_image -width 2400 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(PICTURE_PNG)

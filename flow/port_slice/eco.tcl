@@ -1,0 +1,1 @@
+# The slice has no change order yet; a later one is a script on the routed database.

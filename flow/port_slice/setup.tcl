@@ -1,0 +1,40 @@
+set design port_slice
+set build $::env(BUILD_DIR)
+set netlist $::env(NETLIST)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set sdc constraints/port_slice_$mode.sdc
+set threads 8
+
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {SS FF}}]
+set vts {LVT SLVT}
+set macros {fakeregfile_64x64}
+
+# FLOORPLAN
+set utilization 0.54
+set strip_aspect 4.5
+set strip_columns 4
+set column_channel 12.0
+set east_end 30.0
+set spine_height 70.0
+set edge_row 3.0
+set core_margin 0.54
+set macro_halo {1.08 0.54}
+set tap_distance 25
+set signal_layers M2-M6
+
+# PLACEMENT
+set place_density 0.66
+
+# SCAN
+# First stages of synchronizers stay plain flops (the wrapper names them meta).
+set scan_exempt {*meta$*}
+
+# POWER GRID
+set supply_pin_layer M6
+set m5_pitch 5.4
+set m5_offset 1.35
+set m6_pitch 4.32
+set m6_offset 1.08
+set macro_grid_halo {0.54 0.54 0.54 0.54}

@@ -1,0 +1,105 @@
+Runs
+====
+
+Timing is at SS with 5% OCV and 30 ps of setup uncertainty in func; hold is at
+FF with 8 ps. Placement stages time ideal clocks on estimated wires. Nothing
+is routed yet, so there is no overflow or DRC count. Area is the standard
+cell area without taps. Register file timing rests on a typical-only view and
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+     - Commit, RTL
+     - Record
+   * - slice 1
+     - detailed placement
+     - 232.0
+     - 0
+     - -12.0, ideal clocks
+     - not routed
+     - not routed
+     - 2,703
+     - 802aff2, uncommitted slice RTL at ``OUTSTANDING`` = 8 (digest not kept)
+     - port_slice_first_placement
+   * - slice 2
+     - detailed placement
+     - 205.0
+     - 0
+     - -14.1, ideal clocks
+     - not routed
+     - not routed
+     - 2,788
+     - 802aff2, uncommitted slice RTL 0c595a458cf3
+     - port_slice_ci_checks
+   * - slice 2, clock trial
+     - clock tree and repair
+     - 152.6
+     - 0
+     - 5.0
+     - not routed
+     - not routed
+     - 3,103
+     - as slice 2
+     - port_slice_clock_trial
+   * - slice 3
+     - detailed placement
+     - 195.3
+     - 0
+     - -12.8, ideal clocks
+     - not routed
+     - not routed
+     - 3,235
+     - 8c38418, slice RTL 4f1b420152ae (``OUTSTANDING`` = 16)
+     - port_slice_first_placement
+   * - slice 3, clock trial
+     - clock tree and repair
+     - 177.3
+     - 0
+     - 5.4
+     - not routed
+     - not routed
+     - 3,550
+     - as slice 3
+     - port_slice_clock_trial
+   * - top 1, spine 72.36 um
+     - global route after detailed placement
+     - 28.9 (44.6 on routed wires)
+     - 0
+     - 0.9, ideal clocks
+     - 1 track, global route
+     - not routed
+     - 7,078
+     - 802aff2, rtl/common and rtl/top de52a3ecc7a4, slice 2 views
+     - lightship_axi_first_placement
+   * - top 2, spine 63.72 um
+     - global route after detailed placement
+     - 32.8 (42.6 on routed wires)
+     - 0
+     - 0.9, ideal clocks
+     - 38 tracks, global route
+     - not routed
+     - 6,885
+     - as top 1
+     - lightship_axi_first_placement
+   * - top 3, spine 63.72 um
+     - global route after detailed placement
+     - -16.4 (7.0 on routed wires)
+     - -150.2
+     - 0.8, ideal clocks
+     - 100 tracks, global route
+     - not routed
+     - 7,811
+     - as top 1, a later synthesis of the same RTL (20,996 cells)
+     - lightship_axi_first_placement
+
+The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
+and ``rtl/slice/*.sv`` read in name order.
