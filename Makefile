@@ -116,3 +116,4 @@ $(SLICE)/port_slice_placed.png: $(SLICE)/5_detail.odb flow/lib/picture.tcl
 clean:
 	rm -rf $(SLICE) $(TOP)/synth
 -include flow/lightship_axi.mk
+include tools/xcheck.mk

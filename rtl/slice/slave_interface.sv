@@ -215,7 +215,15 @@ module slave_interface (
     s_axi_rid <= r_id;
     s_axi_rdata <= r_data;
     s_axi_rresp <= r_resp;
-    s_axi_rlast <= r_last;
+  end
+
+  // RLAST is reset so that the control outputs are known from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axi_rlast <= 1'b0;
+    end else if (r_ready && r_valid) begin
+      s_axi_rlast <= r_last;
+    end
   end
 
   // B OUTPUT

@@ -40,6 +40,8 @@ module write_output #(
   logic                  start_allowed;
   logic                  out_free;
   logic                  load;
+  logic [WIDTH-1:1]      out_body;              // data and strobes
+  logic                  out_last;
   logic                  out_clk;
 
   // W REGISTER
@@ -132,8 +134,19 @@ module write_output #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= head_data;
+    out_body <= head_data[WIDTH-1:1];
   end
+
+  // LAST is reset so that the control outputs are known from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end else if (load) begin
+      out_last <= head_data[0];
+    end
+  end
+
+  assign out_data = {out_body, out_last};
 
   // CHECKS
   a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(skid_push && !skid_pop && skid_count == COUNT_BITS'(SKID_DEPTH)));
