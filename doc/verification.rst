@@ -1,0 +1,189 @@
+lightship-axi verification
+==========================
+
+The top-level testbench ``lightship_axi_tb`` (``tb/``) drives all eight
+slave ports with accelerator master agents, answers the master port with a
+NoC model and drives the configuration ring on ``cfg_clk``. It was written
+from *lightship-axi interface* alone. Every check is made at the block's
+pins, and the design stands once as ``dut`` with its own parameters.
+
+Structure
+---------
+
+The reference model (``tb/reference/lightship_axi_ref_pkg.sv``) is a
+transaction-level description of the block. Given a slave-side burst it
+returns the master-side subbursts (address, length, size, type, lock and ID),
+the beat addresses of every burst type, the byte lanes of each beat and the
+merged B response. It also holds a model of the ring-side registers and of
+the byte stream through the ring, a model of the write-stall monitor driven
+by the sampled AW and W channels, and the rule by which regulated handshakes
+must group.
+
+The bench checks the following in every run:
+
+* Each AR and AW handshake at the master port against the next expected
+  subburst of its port, in order, field by field.
+* Each W beat at the master port against the next beat accepted at its slave
+  port, in the order of the AW requests on the master port, with WLAST only on
+  the last beat of each subburst. An AW may be offered only once all beats of
+  its subburst have been accepted at the slave port.
+* Each R beat at a slave port against the beat that the NoC returned for that
+  port and ID, including RRESP, the beat address carried in the data, and
+  RLAST on the last beat of the original burst only. R beats of one ID must
+  keep their order; the order between IDs is not checked.
+* Each B at a slave port against the worst response of its subbursts, and only
+  after the B of every subburst has been returned.
+* Every ring byte at ``cfg_out`` exactly 10 ``cfg_clk`` cycles after it was
+  driven, with the read data of the addressed node replaced as the register
+  model predicts. Status registers are compared by the run that knows their
+  value.
+* The reset timing of *Clocks and resets*: every VALID and READY output low
+  from the 7th ``clk`` edge after ``rst_n`` falls up to the 8th edge after it
+  rises, ``m_axi_rready`` and ``m_axi_bready`` high from the 9th, and no
+  slave-port READY while ``mbist_en`` is high.
+
+The protocol properties at both sides (VALID held with a stable payload, WLAST
+per subburst, W not ahead of its AW, subburst length and line rules, READY
+during reset) decide within one or two cycles. Longer bounds, such as the
+refresh time after a reset, are kept in counters.
+
+Stimulus comes from a private random generator seeded by ``+seed`` (default
+1), so a run repeats exactly in any simulator and from any start state. No
+output is judged before the first reset has acted. The masters and the NoC
+model are reset with ``rst_n`` and drop every transfer in flight. By default
+they hold their outputs until the block has entered reset; the last phase of
+the ``resets`` run lowers VALID at the pin instead.
+
+Runs
+----
+
+Each run is selected by ``+test`` and runs in the Verilator build from the
+project root with ``+period_ns`` appended. Together the runs take about 13 s
+on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 22 18
+
+   * - Run
+     - What it checks
+     - Figures
+     - Review finding
+   * - ``workload``
+     - All eight ports keep mixed reads and writes queued (mostly aligned
+       4-beat bursts, the rest INCR, WRAP and FIXED of other lengths and
+       sizes). The NoC accepts AR, AW and W in every cycle and returns R back
+       to back. The rate is measured over a window of up to 3,000 cycles in
+       which every port still has work queued.
+     - ``read_gbytes_per_s``, ``write_gbytes_per_s``
+     - DR-02 (full-rate reads)
+   * - ``latency``
+     - One port at a time, READY high everywhere: 4-beat, unaligned 16-beat
+       and narrow reads and writes, and a write whose data follows its AW.
+       The largest latency is counted as *Latency* defines it.
+     - ``idle_ar_latency_cycles``, ``idle_aw_latency_cycles``,
+       ``idle_r_latency_cycles``
+     -
+   * - ``mbist``
+     - With ``mbist_en`` high, start through the ring, poll done and busy,
+       read BIST_CYCLES and every slice's BIST_STATUS (all done, none failed).
+       Then a core reset, functional traffic, and a start with ``mbist_en``
+       low that must be ignored. Fails above 5,000 cycles.
+     - ``mbist_cycles``
+     -
+   * - ``regulation``
+     - Read, write and combined budgets on three ports while three others run
+       unregulated, a port with small budgets and the regulate bit clear, a
+       period changed in the middle of a period, a budget of 0 and its
+       restore, a write budget spent while the W beats of an accepted burst
+       still flow, and the stall monitor around its limit, with W ahead of AW,
+       after a clear and up to saturation at 255.
+     -
+     - DR-06 (enforcement)
+   * - ``ring``
+     - Reset values and unknown addresses of every node, writes to every
+       writable register and to read-only and unknown ones, and 120 random
+       frames with foreign command bits, nodes above 8, cut frames and frames
+       back to back.
+     -
+     -
+   * - ``bursts``
+     - Beat by beat at the master port: full-width INCR of 1 to 16 beats at
+       every line offset, 64-beat aligned and unaligned and 256-beat bursts,
+       narrow unaligned INCR, WRAP of 2, 4, 8 and 16 beats at every size,
+       FIXED, bursts that end at a 4 KB boundary or at the top of the address
+       space, the reserved burst type, exclusives of 1 to 16 beats (unsplit,
+       LOCK kept, EXOKAY) and ones too large (split, LOCK low), one ID
+       throughout on one port. The NoC returns SLVERR and DECERR on about 10%
+       of R beats and B, interleaves IDs and stalls every channel.
+     -
+     - DR-01, DR-04, DR-12
+   * - ``stalls``
+     - Random VALID and READY on every channel of every port and of the
+       master port, BREADY held low for 200 cycles under back-to-back
+       single-beat writes, RREADY stalls with four reads in flight, and
+       master WREADY stalls during 16-beat narrow exclusive writes.
+     -
+     - DR-02, DR-05, DR-13
+   * - ``resets``
+     - Core reset alone in mid-traffic with regulation programmed (readback
+       and enforcement), ring reset alone in mid-traffic (transfers complete,
+       configuration back to reset values, a ring read in the first cycle
+       after), both resets together, and a ring write during a core reset.
+       Every reset is at its minimum length at a random point in the cycle,
+       and after each one an access is presented in the first cycle and must
+       be accepted within 400 cycles of the release. The last phase resets
+       the masters at the pin.
+     -
+     - DR-06, DR-07, DR-14
+   * - ``reset_sweep``
+     - A core reset started in each second cycle of the 40 core cycles after a
+       ring write of READ_BUDGET, then readback and enforcement of the new
+       budget; a ring reset started every third cycle after a ring write of
+       CONTROL, then reset values read back and no regulation.
+     -
+     - DR-06, DR-07
+   * - ``roundtrip``
+     - One port, 4-beat reads and then writes, NoC latency of 18 cycles for
+       R and 12 for B, which gives a table entry a life of about 32 cycles.
+       Informational.
+     - ``roundtrip_read_gbytes_per_s``, ``roundtrip_write_gbytes_per_s``
+     - DR-03
+   * - ``singlebeat``
+     - Single-beat reads and then writes from ports 0, 2, 5 and 7 at once;
+       requests at the master port per cycle over 600 cycles.
+     - ``singlebeat_read_requests_per_cycle``,
+       ``singlebeat_write_requests_per_cycle``
+     - DR-10
+   * - ``stalls`` seed 2
+     - The ``stalls`` run with another seed.
+     -
+     - DR-05
+
+The plusargs are ``+test=workload``, ``+test=latency``, ``+test=mbist``,
+``+test=regulation``, ``+test=ring``, ``+test=bursts``, ``+test=stalls``,
+``+test=resets``, ``+test=reset_sweep``, ``+test=roundtrip``,
+``+test=singlebeat`` and ``+test=stalls +seed=2``. ``+trace`` prints the
+reset and release cycles, and ``+max_errors=N`` lets a run go on past ten
+failures.
+
+Readings of the specification
+-----------------------------
+
+Where *lightship-axi interface* leaves a choice, the bench takes the reading
+below.
+
+* Reset release mirrors entry: outputs may change just after the 8th edge, so
+  ``m_axi_rready`` and ``m_axi_bready`` must be high as sampled from the 9th.
+  The ring is taken to enter reset within six ``cfg_clk`` edges, and a byte
+  sampled from the 5th edge after ``cfg_rst_n`` rises must pass.
+* The refresh bound of 400 cycles is counted from the release of the core, or
+  from the ring's release after a ring reset, and from the later of both when
+  both were reset.
+* A ring write reaches the core within 20 ``cfg_clk`` cycles (the bound given
+  for status), so a new period starts within about 140 core cycles of the
+  frame.
+* Subbursts of the reserved burst type are sent as INCR. A frame cut before
+  its 4th byte writes nothing. CONTROL is written with bits 1:0 only, because
+  the read value of its other bits is not given.
+* R beats of different IDs are checked only for the order within each ID.
