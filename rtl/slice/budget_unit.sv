@@ -64,7 +64,7 @@ module budget_unit (
   end
 
   // ASSERTIONS
-  a_read_allowed: assert property (@(posedge clk) disable iff (!rst_n) ar_accept && regulation_enable |-> ar_allow);
-  a_write_allowed: assert property (@(posedge clk) disable iff (!rst_n) aw_accept && regulation_enable |-> aw_allow);
+  a_read_allowed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ar_accept && regulation_enable |-> ar_allow);
+  a_write_allowed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) aw_accept && regulation_enable |-> aw_allow);
 
 endmodule

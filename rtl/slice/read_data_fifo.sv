@@ -183,13 +183,13 @@ module read_data_fifo (
   assign {out_id, out_resp, out_last} = stage_side[stage_read];
 
   // ASSERTIONS
-  a_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+  a_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     reserve_valid |-> (space > 7'(reserve_len)));
 
-  a_no_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid |-> (stored < 7'd64));
 
-  a_stage_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_stage_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     data_valid |-> !stage_valid[stage_write]);
 
 endmodule

@@ -252,26 +252,29 @@ module slave_interface (
   // $stable and disable iff as in Basic Assertions Examples Part-2, sections
   // "$stable: no change between two edges" and "disable iff: pause a
   // property during reset". The simulators in use reject goto repetition.
-  a_aw_hold: assert property (@(posedge clk) disable iff (!rst_n)
+  // The masters are reset with the block, and their VALID may fall in the
+  // cycles between the reset pin and this slice's own reset, so the input
+  // channels check the payload only while VALID stays high.
+  a_aw_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s_axi_awvalid && !s_axi_awready |=>
-      s_axi_awvalid && $stable({s_axi_awid, s_axi_awaddr, s_axi_awlen, s_axi_awsize, s_axi_awburst,
+      !s_axi_awvalid || $stable({s_axi_awid, s_axi_awaddr, s_axi_awlen, s_axi_awsize, s_axi_awburst,
                                 s_axi_awlock, s_axi_awcache, s_axi_awprot, s_axi_awqos}));
 
-  a_w_hold: assert property (@(posedge clk) disable iff (!rst_n)
-    s_axi_wvalid && !s_axi_wready |=> s_axi_wvalid && $stable({s_axi_wdata, s_axi_wstrb, s_axi_wlast}));
+  a_w_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    s_axi_wvalid && !s_axi_wready |=> !s_axi_wvalid || $stable({s_axi_wdata, s_axi_wstrb, s_axi_wlast}));
 
-  a_ar_hold: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ar_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s_axi_arvalid && !s_axi_arready |=>
-      s_axi_arvalid && $stable({s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst,
+      !s_axi_arvalid || $stable({s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst,
                                 s_axi_arlock, s_axi_arcache, s_axi_arprot, s_axi_arqos}));
 
-  a_r_hold: assert property (@(posedge clk) disable iff (!rst_n)
+  a_r_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable({s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast}));
 
-  a_b_hold: assert property (@(posedge clk) disable iff (!rst_n)
+  a_b_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable({s_axi_bid, s_axi_bresp}));
 
-  a_ready_closed: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ready_closed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !port_open |-> !s_axi_arready && !s_axi_awready && !s_axi_wready);
 
   // WLAST against AWLEN. W bursts may run ahead of their AW, so the check
@@ -331,10 +334,10 @@ module slave_interface (
     end
   end
 
-  a_wlast_position: assert property (@(posedge clk) disable iff (!rst_n)
+  a_wlast_position: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     w_accept && length_known |-> (s_axi_wlast == (beat_index == check_len[check_read])));
 
-  a_check_depth: assert property (@(posedge clk) disable iff (!rst_n)
+  a_check_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     check_count <= 4'd8);
 
 endmodule

@@ -161,10 +161,10 @@ module stall_monitor (
   // "[->m]: goto (non-consecutive) repetition") the WLAST beat is checked at
   // every beat against the length at the head of the queue. VALID and WLAST
   // hold until the handshake ("$stable: no change between two edges").
-  a_w_accept_valid: assert property (@(posedge clk) disable iff (!rst_n) w_accept |-> w_valid);
-  a_w_valid_held: assert property (@(posedge clk) disable iff (!rst_n) w_valid && !w_accept |=> w_valid);
-  a_w_last_held: assert property (@(posedge clk) disable iff (!rst_n) w_valid && !w_accept |=> $stable(w_last));
-  a_w_last_position: assert property (@(posedge clk) disable iff (!rst_n) w_accept && head_valid |-> w_last == (beat_count == head_len));
-  a_burst_order: assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> ahead == 8'd0);
+  a_w_accept_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) w_accept |-> w_valid);
+  a_w_valid_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) w_valid && !w_accept |=> w_valid);
+  a_w_last_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) w_valid && !w_accept |=> $stable(w_last));
+  a_w_last_position: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) w_accept && head_valid |-> w_last == (beat_count == head_len));
+  a_burst_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> ahead == 8'd0);
 
 endmodule

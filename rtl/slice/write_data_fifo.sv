@@ -241,14 +241,14 @@ module write_data_fifo #(
   end
 
   // ASSERTIONS
-  a_release_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_release_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     release_pulse |-> (send_remaining == 4'd0) && (release_count != '0));
 
-  a_claim_buffered: assert property (@(posedge clk) disable iff (!rst_n)
+  a_claim_buffered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     claim_valid |-> (beats_available > 7'(claim_len)));
 
   // The stored WLAST must fall on the last beat of the burst's final subburst
-  a_wlast_position: assert property (@(posedge clk) disable iff (!rst_n)
+  a_wlast_position: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_valid |-> (out_stored_last == (out_last && out_final)));
 
 endmodule
