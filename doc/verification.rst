@@ -47,6 +47,12 @@ per subburst, W not ahead of its AW, subburst length and line rules, READY
 during reset) decide within one or two cycles. Longer bounds, such as the
 refresh time after a reset, are kept in counters.
 
+The NoC model answers with random latency and, where a run asks for it, with
+SLVERR and DECERR. A run can also script the B of a write subburst by its
+address on the master port: the response it returns and the cycle from which
+it may be offered. A master can hold back the last W beat of a burst until a
+given cycle, which fixes the cycle in which its last subburst is issued.
+
 Stimulus comes from a private random generator seeded by ``+seed`` (default
 1), so a run repeats exactly in any simulator and from any start state. No
 output is judged before the first reset has acted. The masters and the NoC
@@ -97,7 +103,12 @@ on the current RTL.
        period changed in the middle of a period, a budget of 0 and its
        restore, a write budget spent while the W beats of an accepted burst
        still flow, and the stall monitor around its limit, with W ahead of AW,
-       after a clear and up to saturation at 255.
+       after a clear and up to saturation at 255. Then ten clears of
+       STALL_STATUS while a burst passes the limit every few cycles, so that
+       a clear meets a burst in the same cycle. Since the bench cannot see
+       when the clear reaches the core, the count must lie within the bursts
+       flagged from 20 ``cfg_clk`` cycles after the last clear's frame and
+       those flagged from the frame on.
      -
      - DR-06 (enforcement)
    * - ``ring``
@@ -115,9 +126,11 @@ on the current RTL.
        space, the reserved burst type, exclusives of 1 to 16 beats (unsplit,
        LOCK kept, EXOKAY) and ones too large (split, LOCK low), one ID
        throughout on one port. The NoC returns SLVERR and DECERR on about 10%
-       of R beats and B, interleaves IDs and stalls every channel.
+       of R beats and B, interleaves IDs and stalls every channel. Then both
+       counterexamples of the protocol models as directed writes (see
+       below).
      -
-     - DR-01, DR-04, DR-12
+     - DR-01, DR-04, DR-12; protocol model counterexamples 1 and 2
    * - ``stalls``
      - Random VALID and READY on every channel of every port and of the
        master port, BREADY held low for 200 cycles under back-to-back
@@ -159,6 +172,100 @@ on the current RTL.
      - The ``stalls`` run with another seed.
      -
      - DR-05
+
+Protocol model counterexamples
+------------------------------
+
+Both counterexamples of *lightship-axi protocol model* run at the end of the
+``bursts`` run, on port 2 with ID 5 and the NoC at a fixed latency with no
+interleave. Each is a write of 6 beats of 16 bytes from line offset 0x30,
+which splits into subbursts of 1, 4 and 1 beats. The NoC answers each
+subburst with a scripted response, and the B at the slave port must equal
+the merge of the three. The test also fails if a scripted subburst never
+reached the master port.
+
+* Carried response (counterexample 1). The last W beat is held for 40 cycles,
+  so the first two subbursts are issued, the B of the first frees its entry,
+  and the third subburst is then issued into that entry while the second
+  still waits in the next one. The B of the second subburst is held until
+  30 cycles after the last W beat, after the third subburst has been
+  issued. Six response sets are run:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Subburst 1
+       - Subburst 2
+       - Subburst 3
+       - BRESP
+     * - SLVERR
+       - OKAY
+       - OKAY
+       - SLVERR
+     * - DECERR
+       - SLVERR
+       - OKAY
+       - DECERR
+     * - OKAY
+       - SLVERR
+       - OKAY
+       - SLVERR
+     * - OKAY
+       - OKAY
+       - SLVERR
+       - SLVERR
+     * - OKAY
+       - DECERR
+       - SLVERR
+       - DECERR
+     * - SLVERR
+       - OKAY
+       - DECERR
+       - DECERR
+
+* Same-cycle carry (counterexample 2). The last W beat is again held, and
+  the B of the second subburst is offered from a cycle that sweeps from three
+  cycles before to three cycles after the cycle in which it meets the issue
+  of the third subburst in the write table. Each of the seven steps runs
+  twice: OKAY, SLVERR and OKAY (BRESP SLVERR), and SLVERR, DECERR and OKAY
+  (BRESP DECERR). The B reaches the table three cycles after its handshake
+  at the master port and the third subburst is issued two cycles after its
+  last W beat. These offsets are properties of the current pipeline and
+  were read from the RTL in a simulation outside the bench, so a change of
+  either moves the meeting cycle within the sweep.
+
+The sweep gives the three cases of the write table: the carry waits for the
+unissued subburst, meets its issue, or goes into its entry. Two broken copies
+of the write table were run outside the bench. Without the same-cycle bypass,
+the two writes of the middle step failed and no other write of the run did. With only the own B carried on from a freed entry, the first two
+response sets of counterexample 1 failed, as did random bursts.
+
+Coverage
+--------
+
+Line and branch coverage over all twelve runs, a module's instances counted
+once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Lines
+     - Branches
+   * - before the directed tests above
+     - 99.43% (1049 of 1055)
+     - 99.08% (431 of 435)
+   * - with them
+     - 99.81% (1053 of 1055)
+     - 99.54% (433 of 435)
+
+Two branches are left, and no legal input reaches them:
+
+* The fail flag of a BIST collar is set only when a macro reads back other
+  data than was written. The macro model has no faults, and a run with
+  traffic in flight is outside *lightship-axi interface* (Memory BIST).
+* The BIST cycle count saturates at 65,535, but a run is a fixed sequence of
+  1,289 cycles.
 
 The plusargs are ``+test=workload``, ``+test=latency``, ``+test=mbist``,
 ``+test=regulation``, ``+test=ring``, ``+test=bursts``, ``+test=stalls``,
