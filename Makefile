@@ -15,9 +15,9 @@ SHELL := /bin/bash
 
 include tools/equiv.mk
 
-.PHONY: all synth-slice synth-top floorplan-slice place-slice clock-slice abstract-slice equiv-slice early-slice check-floorplan check-floorplan-bad ci-flow picture-slice clean
+.PHONY: all synth-slice synth-top floorplan-slice place-slice clock-slice route-slice final-slice gds-slice views-slice abstract-slice scan-chains-slice equiv-slice early-slice check-floorplan check-floorplan-bad ci-flow picture-slice picture-routed-slice clean
 
-all: synth-top place-slice clock-slice abstract-slice equiv-slice check-floorplan picture-slice
+all: synth-top place-slice clock-slice route-slice final-slice gds-slice abstract-slice scan-chains-slice equiv-slice check-floorplan picture-slice
 
 # SYNTHESIS
 synth-slice: $(SLICE_NETLIST)
@@ -54,7 +54,11 @@ $(SLICE)/2_scan.odb: $(SLICE)/1_floorplan.odb flow/lib/scan_swap.tcl
 $(SLICE)/3_global.odb: $(SLICE)/2_scan.odb flow/lib/global_place.tcl
 	$(SLICE_ENV) $(PNR) flow/lib/global_place.tcl > $(SLICE)/3_global.log 2>&1 || { tail -20 $(SLICE)/3_global.log; exit 1; }
 
-$(SLICE)/4_repair.odb: $(SLICE)/3_global.odb flow/lib/repair.tcl
+# Chains are stitched by location once the flops have their places.
+$(SLICE)/3_stitch.odb: $(SLICE)/3_global.odb flow/lib/scan_stitch.tcl
+	$(SLICE_ENV) $(PNR) flow/lib/scan_stitch.tcl > $(SLICE)/3_stitch.log 2>&1 || { tail -20 $(SLICE)/3_stitch.log; exit 1; }
+
+$(SLICE)/4_repair.odb: $(SLICE)/3_stitch.odb flow/lib/repair.tcl
 	$(SLICE_ENV) $(PNR) flow/lib/repair.tcl > $(SLICE)/4_repair.log 2>&1 || { tail -20 $(SLICE)/4_repair.log; exit 1; }
 
 $(SLICE)/5_detail.odb: $(SLICE)/4_repair.odb flow/lib/detail_place.tcl
@@ -62,12 +66,16 @@ $(SLICE)/5_detail.odb: $(SLICE)/4_repair.odb flow/lib/detail_place.tcl
 
 # VIEWS FOR THE TOP
 # One session a corner, so that each model has its own corner's delays, taken
-# behind the slice's clock tree.
+# from the routed slice in the func mode.
 abstract-slice: $(SLICE)/abstract/port_slice_SS.lib $(SLICE)/abstract/port_slice_TT.lib $(SLICE)/abstract/port_slice_FF.lib
+views-slice: abstract-slice
 
-ABSTRACT_STAGE ?= 6_clock
+ABSTRACT_STAGE ?= 9_final
 $(SLICE)/abstract/port_slice_%.lib: $(SLICE)/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
-	$(SLICE_ENV) CORNERS=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR) flow/lib/abstract.tcl > $(SLICE)/abstract_$*.log 2>&1 || { tail -20 $(SLICE)/abstract_$*.log; exit 1; }
+	$(SLICE_ENV) MODE=func CORNERS=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR) flow/lib/abstract.tcl > $(SLICE)/abstract_$*.log 2>&1 || { tail -20 $(SLICE)/abstract_$*.log; exit 1; }
+
+# The LEF and pin order come with the slow view.
+$(SLICE)/abstract/port_slice.lef: $(SLICE)/abstract/port_slice_SS.lib
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL; the rule is in the tools' include.
@@ -77,7 +85,7 @@ equiv-slice: $(SLICE)/equiv_5_detail/report.json
 CHECK_STAGE ?= 5_detail
 check-floorplan: $(SLICE)/$(CHECK_STAGE).odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py flow/port_slice/setup.tcl $(SLICE)/$(CHECK_STAGE).def --start $(SLICE)/1_floorplan.def \
-	  $(if $(filter 3_global,$(CHECK_STAGE)),,--legalized) \
+	  $(if $(filter 3_global 3_stitch,$(CHECK_STAGE)),,--legalized) \
 	  | tee $(SLICE)/check_floorplan_$(CHECK_STAGE).txt; exit $${PIPESTATUS[0]}
 
 # The script must reject a floorplan that breaks the targets.
@@ -91,21 +99,52 @@ early-slice: $(SLICE)/5_detail.odb
 # CI
 # Synthesis and the slice through global placement, held to its constraints in
 # every mode, then equivalence of that netlist and the floorplan targets.
-ci-flow: $(SLICE)/3_global.odb
+ci-flow: $(SLICE)/3_stitch.odb
 	for mode in func mbist shift; do \
 	  $(SLICE_ENV) MODE=$$mode $(PNR) flow/lib/ci_checks.tcl > $(SLICE)/ci_$$mode.log 2>&1 || { tail -20 $(SLICE)/ci_$$mode.log; exit 1; }; \
 	  ! grep -E "$(UNMATCHED_CONSTRAINT)" $(SLICE)/ci_$$mode.log || { echo "a constraint matches nothing ($$mode)"; exit 1; }; \
 	done
 	$(MAKE) $(SLICE)/equiv_3_global/report.json
-	$(MAKE) check-floorplan CHECK_STAGE=3_global
+	$(MAKE) check-floorplan CHECK_STAGE=3_stitch
 	$(MAKE) check-floorplan-bad
 
 # CLOCK TREE
-# Built and repaired on the placed slice; routing follows in a later stage.
+# Built and repaired on the placed slice.
 clock-slice: $(SLICE)/6_clock.odb
 
 $(SLICE)/6_clock.odb: $(SLICE)/5_detail.odb flow/port_slice/clock.tcl
 	$(SLICE_ENV) $(PNR) flow/port_slice/clock.tcl > $(SLICE)/6_clock.log 2>&1 || { tail -20 $(SLICE)/6_clock.log; exit 1; }
+
+# ROUTING
+# Global route with its repair, then the detailed route, then fill and the
+# final database, each saved as a stage to start again from.
+route-slice: $(SLICE)/8_route.odb
+final-slice: $(SLICE)/9_final.odb
+
+$(SLICE)/7_global_route.odb: $(SLICE)/6_clock.odb flow/port_slice/global_route.tcl
+	$(SLICE_ENV) $(PNR) flow/port_slice/global_route.tcl > $(SLICE)/7_global_route.log 2>&1 || { tail -20 $(SLICE)/7_global_route.log; exit 1; }
+
+$(SLICE)/8_route.odb: $(SLICE)/7_global_route.odb flow/port_slice/route.tcl
+	$(SLICE_ENV) $(PNR) flow/port_slice/route.tcl > $(SLICE)/8_route.log 2>&1 || { tail -20 $(SLICE)/8_route.log; exit 1; }
+
+$(SLICE)/9_final.odb: $(SLICE)/8_route.odb flow/port_slice/final.tcl
+	$(SLICE_ENV) $(PNR) flow/port_slice/final.tcl > $(SLICE)/9_final.log 2>&1 || { tail -20 $(SLICE)/9_final.log; exit 1; }
+
+# GDS
+# The cells' layouts merged into the final DEF by KLayout. The register files
+# have no layout and stay empty cells.
+gds-slice: $(SLICE)/port_slice.gds
+
+$(SLICE)/port_slice.gds: $(SLICE)/9_final.odb flow/lib/merge_gds.py
+	DEF=$(SLICE)/9_final.def GDS=$@ EMPTY_CELLS='fakeregfile_64x64' \
+	  klayout -zz -r flow/lib/merge_gds.py > $(SLICE)/gds.log 2>&1 || { tail -20 $(SLICE)/gds.log; exit 1; }
+
+# SCAN CHAINS
+# The chain map handed to test, traced from the final layout.
+scan-chains-slice: $(SLICE)/scan_chains.txt
+
+$(SLICE)/scan_chains.txt: $(SLICE)/9_final.odb scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(SLICE)/9_final.def --chains 3 -o $@
 
 # PICTURE
 picture-slice: $(SLICE)/port_slice_placed.png
@@ -113,7 +152,13 @@ picture-slice: $(SLICE)/port_slice_placed.png
 $(SLICE)/port_slice_placed.png: $(SLICE)/5_detail.odb flow/lib/picture.tcl
 	PICTURE_DEF=$(SLICE)/5_detail.def PICTURE_PNG=$@ $(PICTURE) flow/lib/picture.tcl > $(SLICE)/picture.log 2>&1
 
+picture-routed-slice: runs/port_slice_routed.png
+
+runs/port_slice_routed.png: $(SLICE)/9_final.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(SLICE)/9_final.def PICTURE_PNG=$@ PICTURE_WIDTH=900 $(PICTURE) flow/lib/picture.tcl > $(SLICE)/picture_routed.log 2>&1
+
 clean:
 	rm -rf $(SLICE) $(TOP)/synth
 -include flow/lightship_axi.mk
 include tools/xcheck.mk
+include project.mk

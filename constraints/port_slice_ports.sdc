@@ -16,11 +16,13 @@ set_output_delay {*}$core -max 360 $slave_outputs
 set_output_delay {*}$core -min 0 $slave_outputs
 
 # SPINE REQUESTS, W, R AND B
-# One station hop of repeated wire from or to a station register.
+# One station hop of repeated wire from or to a station register. The least
+# input delay is a station flop's clock-to-output and the least wire after it,
+# less the skew allowed between the station and our registers.
 set spine_inputs [get_ports {rst_n ar_credit aw_credit w_release r_in_* b_in_* mbist_valid mbist_write mbist_addr* mbist_pattern* mbist_clear mbist_finish}]
 set spine_outputs [get_ports {ar_req_* aw_req_* w_out_*}]
 set_input_delay {*}$core -max 200 $spine_inputs
-set_input_delay {*}$core -min 0 $spine_inputs
+set_input_delay {*}$core -min 10 $spine_inputs
 set_output_delay {*}$core -max 200 $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
 
@@ -30,8 +32,13 @@ set_output_delay {*}$core -min 0 $spine_outputs
 set test_inputs [get_ports {slice_index* test_mode scan_en mbist_en scan_in*}]
 set_input_delay {*}$core -max 200 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 200 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 200 [get_ports {scan_out[0] scan_out[2]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[2]}]
+
+# The chain of scan_in[1] ends on the ring node's flops behind its lockup
+# latch, so scan_out[1] counts from cfg_clk.
+set_output_delay {*}$ring -max 200 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 
 # CONFIGURATION RING
 set ring_inputs [get_ports {cfg_rst_n cfg_in_valid cfg_in_data*}]

@@ -23,9 +23,11 @@ set ring [at_mean_arrival cfg_clk]
 
 # TESTER PORTS
 set ring_inputs [get_ports {cfg_rst_n cfg_in_valid cfg_in_data*}]
-set ring_outputs [get_ports {cfg_out_valid cfg_out_data*}]
+# The chain of scan_in[1] ends on the ring node's flops, so scan_out[1] goes
+# with the ring's outputs.
+set ring_outputs [get_ports {cfg_out_valid cfg_out_data* scan_out[1]}]
 set core_inputs [get_ports {rst_n slice_index* s_axi_* ar_credit aw_credit w_release r_in_* b_in_* mbist_* test_mode scan_en scan_in*} -filter "direction == input"]
-set core_outputs [get_ports {s_axi_* ar_req_* aw_req_* w_out_* scan_out*} -filter "direction == output"]
+set core_outputs [get_ports {s_axi_* ar_req_* aw_req_* w_out_* scan_out[0] scan_out[2]} -filter "direction == output"]
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 $core_outputs
@@ -34,6 +36,14 @@ set_input_delay {*}$ring -max 2000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# CROSSINGS WHILE SHIFTING
+# Only the chains carry data from one clock to the other while shifting, and
+# only from clk into cfg_clk, through the lockup latch into a scan input. The
+# functional crossings keep no hold check, as in func: their flops take the
+# scan input or, at a synchronizer's first stage, hold nothing that shifts.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_pins -of_objects [all_registers -clock cfg_clk -cells] -filter "name == D"]
 
 source constraints/derates.sdc
 

@@ -64,6 +64,13 @@ open logic on both sides, so neither the slave-side nor the spine-side paths
 go round a macro. Every macro sits on the placement grid (0.054 um sites,
 0.27 um rows) and is fixed.
 
+The macros' M4 pins stand on a 0.048 um pitch that the default M4 tracks miss
+by 6 nm, so the floorplan lays the M4 tracks through the pins of the placed
+macros. The clock tree is built without the register files' clock pins, and
+each register file is then hung on a buffer of its own beside a leaf that
+drives clock gates. It is so clocked about 30 ps before the flops, which meets
+the 50 ps of hold at its inputs from the write side's setup slack.
+
 Each macro has a halo of 1.08 um beside its edges and 0.54 um above and below
 it, with no rows and a placement blockage over it. The rows beyond the pin
 edge are free for the hold buffers of the macro inputs: at about five buffers
@@ -137,7 +144,7 @@ the mean clock arrival at the slice's registers.
      - 0 to 360
    * - spine side (requests, W, R, B, credits, release, BIST bus, ``rst_n``)
      - ``clk``
-     - 0 to 200
+     - 10 to 200
      - 0 to 200
    * - ``slice_index``, ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``, ``scan_out``
      - ``clk``
@@ -166,7 +173,30 @@ placement the worst input path has 212 ps of slack and the worst output path
 
 The strap is tied at the top, and its paths into the ring domain fall under
 the crossing bound of one core period, like the ring node's handshakes.
-Minimum delays are 0, which is conservative for hold inside the slice.
+
+The least input delay of the spine side follows from the top's shortest path
+into a slice. We timed the top's placed database at FF with ideal clocks
+against the slice's views, over every spine-side input pin of all eight
+slices. The shortest arrival was 38.4 ps, at ``u_slice5/r_in_data[55]``:
+
+.. list-table:: Shortest path from the top into a slice, FF, early derate
+   :header-rows: 1
+
+   * - Step
+     - Delay (ps)
+   * - station flop ``u_station1.r_out_data[58]``, clock to QN (``SDFHx1``)
+     - 29.7
+   * - inverter and wire to the slice pin
+     - 8.7
+   * - arrival at the slice pin
+     - 38.4
+
+Less the 25 ps of skew allowed between a station's clock and the slice's
+registers, as for the maximum budget, this leaves 13 ps, and we give the
+spine-side inputs a minimum of 10 ps. The slave port, the ring and the test
+pins keep a minimum of 0: the slave side comes from the top's die pins, whose
+own minimum is 0, and the scan inputs must hold at 0 in the shift mode. Every
+output keeps a minimum of 0.
 
 Scan
 ----
@@ -176,8 +206,40 @@ Synthesis maps every register to ``DFFHQNx*``, which has the scan twin
 swaps every such flop for its twin, keeping name, clock, data and output,
 ties the scan enable to ``scan_en`` and the scan input to the flop's own output
 until the chains are stitched. The first stages of synchronizers (named
-``meta`` by the wrapper) stay plain. Three chains per slice are stitched by
-location after a first global placement, in a later stage.
+``meta`` by the wrapper) stay plain, six in all.
+
+After global placement a second script stitches three chains by location.
+The flops are sorted west to east into three strips of equal count, and each
+chain runs through its strip in a serpentine of 2.7 um columns, starting from
+the column nearest its ``scan_in`` pin. The 196 scan flops of ``cfg_clk``, all
+in the ring node, go at the end of the chain whose strip holds them, behind a
+``DLLx1`` lockup latch that is open while ``clk`` is low. ``SDFHx1`` has only
+an inverting output, so every stage inverts, and the chain map records the
+polarity of each flop.
+
+.. list-table:: Scan chains of the slice
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flops
+     - Clocks
+   * - 0 (west)
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,988
+     - ``clk``
+   * - 1 (middle)
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 1,988
+     - 1,792 on ``clk``, the lockup latch, 196 on ``cfg_clk``
+   * - 2 (east)
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 1,988
+     - ``clk``
+
+Each chain has an even number of flops, so ``scan_out`` shows the bit shifted
+in at ``scan_in`` unchanged. ``make scan-chains-slice`` traces the chains from
+the final DEF into ``scan_chains.txt``, the map handed to test.
 
 Top
 ---

@@ -100,6 +100,16 @@ is an estimate.
      - 7,811
      - as top 1, a later synthesis of the same RTL (20,996 cells)
      - lightship_axi_first_placement
+   * - slice 4, routed
+     - detailed route, fill and GDS
+     - 217.6 (198.8 at sign-off)
+     - 0
+     - -2.6 (5.7 at sign-off)
+     - 0 after global route (541 tracks in the first routes)
+     - 0
+     - 3,604
+     - 6684ffd, uncommitted flow and constraints
+     - port_slice_signoff_1
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.

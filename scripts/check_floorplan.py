@@ -5,8 +5,12 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_chains import trace_all  # noqa: E402
+
 SLAVE_PORTS = re.compile(r"^s_axi_")
 TAP_CELLS = re.compile(r"^TAPCELL")
+FILL_CELLS = re.compile(r"^FILLER")
 SCAN_FLOPS = re.compile(r"^SDF[HL]x")
 PLAIN_FLOPS = re.compile(r"^DFF")
 SLVT_CELLS = re.compile(r"_ASAP7_75t_SL$")
@@ -140,6 +144,8 @@ def main():
     def utilization(def_design):
         area = 0.0
         for name, master, status, x, y, orient in def_design["components"]:
+            if FILL_CELLS.match(master):
+                continue
             if master not in sizes:
                 raise SystemExit(f"no LEF size for {master}")
             width, height = sizes[master]
@@ -215,7 +221,7 @@ def main():
 
     # CELLS
     cells = [component for component in design["components"]
-             if component[1] not in macros and not TAP_CELLS.match(component[1])]
+             if component[1] not in macros and not TAP_CELLS.match(component[1]) and not FILL_CELLS.match(component[1])]
     slvt = sum(1 for component in cells if SLVT_CELLS.search(component[1]))
     share = slvt / len(cells) if cells else 0.0
     judge("SLVT share of cells", f"{share:.3f} ({slvt} of {len(cells)})", "at most 0.28", share <= 0.28)
@@ -226,13 +232,37 @@ def main():
     scan = sum(1 for component in cells if SCAN_FLOPS.match(component[1]))
     plain = sum(1 for component in cells if PLAIN_FLOPS.match(component[1]))
     judge("scan flops", f"{scan} scan, {plain} plain", "plain only at synchronizers", scan > 0 and plain <= max(8, scan // 100))
-    chains = design["scanchains"]
-    if chains:
-        lengths = sorted(chains.values())
-        judge("scan chains", str(len(chains)), "3", len(chains) == 3)
-        judge("scan chain balance", f"{lengths[0]}..{lengths[-1]}", "within 10%", lengths[-1] <= 1.1 * lengths[0])
+    chain_count = int(setup.get("scan_chain_count", "3"))
+    if scan:
+        try:
+            _, chains, flops = trace_all(args.placed, chain_count)
+        except (ValueError, KeyError, AttributeError) as error:
+            judge("scan chains traced", str(error)[:60], f"{chain_count} from scan_in to scan_out", False)
+            chains = None
+        if chains is not None:
+            lengths = [sum(1 for element in chain if element[0] == "flop") for chain in chains]
+            judge("scan chains", str(len(chains)), str(chain_count), len(chains) == chain_count)
+            judge("scan chain balance", f"{min(lengths)}..{max(lengths)}", "within 10%", max(lengths) <= 1.1 * min(lengths))
+            chained = {element[1] for chain in chains for element in chain if element[0] == "flop"}
+            judge("scan flops on a chain", f"{len(chained)} of {len(flops)}", "all", chained == flops)
+            main_clock = setup.get("scan_main_clock", "clk")
+            for index, chain in enumerate(chains):
+                kinds = [element[0] for element in chain]
+                clocks = [element[2] for element in chain if element[0] == "flop"]
+                changes = [position for position in range(1, len(clocks)) if clocks[position] != clocks[position - 1]]
+                good = clocks[:1] == [main_clock] and len(changes) <= 1
+                if changes:
+                    latch_at = kinds.index("lockup") if "lockup" in kinds else -1
+                    flops_before = kinds[:latch_at].count("flop") if latch_at >= 0 else -1
+                    good = good and flops_before == changes[0] and kinds.count("lockup") == 1
+                else:
+                    good = good and "lockup" not in kinds
+                judge(f"chain {index} clocks", " then ".join(dict.fromkeys(clocks)), "one change at most, behind a lockup", good)
+                last = [element[1] for element in chain if element[0] == "flop"][-1:]
+                judge(f"chain {index} end", last[0][-32:] if last else "empty", "no synchronizer first stage",
+                      bool(last) and "meta" not in last[0])
     else:
-        lines.append(f"{'scan chains':<44} {'not stitched yet':<28} {'3, within 10%':<28} not judged")
+        lines.append(f"{'scan chains':<44} {'no scan flops':<28} {'3, within 10%':<28} not judged")
 
     print(f"{'item':<44} {'measured':<28} {'target':<28} verdict")
     print("\n".join(lines))

@@ -1,7 +1,8 @@
 # Behind a clock tree the port budgets count from the mean arrival, and the
 # model carries the tree's insertion delay for the top to balance against.
 set stage_in $::env(ABSTRACT_STAGE)
-set ::clock_tree_built [string match 6_* $stage_in]
+set ::clock_tree_built [expr {[scan $stage_in %d] >= 6}]
+set routed [expr {[scan $stage_in %d] >= 8}]
 
 # VIEW CONSTRAINTS
 # The mode's SDC with the files it sources, less its driving cells: the top's
@@ -30,7 +31,11 @@ source flow/lib/session.tcl
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING MODEL
 # One corner is loaded, so the model carries that corner's delays alone.
@@ -40,6 +45,17 @@ write_timing_model -corner $corner -library_name ${design}_$corner $build/abstra
 # OUTLINE AND PIN ORDER
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
+
+  # The top places its southern copies mirrored about the x axis.
+  set handle [open $build/abstract/$design.lef]
+  set text [read $handle]
+  close $handle
+  if {![regsub {(\n\s*SYMMETRY)[^;]*;} $text "\\1 X ;" text]} {
+    regsub "(\n\\s*SIZE\[^;\]*;)" $text "\\1\n  SYMMETRY X ;" text
+  }
+  set handle [open $build/abstract/$design.lef w]
+  puts -nonewline $handle $text
+  close $handle
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set die [[ord::get_db_block] getDieArea]
   set order {}

@@ -7,7 +7,7 @@ read_def $::env(PICTURE_DEF)
 
 # The router draws no pictures; this script runs in OpenROAD itself. Supply
 # wires would hide the cells, so they are left out.
-save_image -width 2400 \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
   $::env(PICTURE_PNG)

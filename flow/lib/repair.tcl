@@ -1,7 +1,19 @@
-set stage_in 3_global
+set stage_in 3_stitch
 source flow/lib/session.tcl
 source flow/lib/save.tcl
 source flow/lib/reports.tcl
+
+# PORT BUFFERS
+# Every port gets its own buffer. The buffering command leaves out inputs under
+# case analysis, so test_mode gets its buffer by hand.
+buffer_ports -inputs -outputs
+foreach port [get_ports -quiet $case_ports] {
+  set name [get_full_name $port]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads]} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name input_$name -net_name ${name}_buffered
+  }
+}
 
 # ELECTRICAL AND SETUP REPAIR
 # SLVT is freed here, for the setup repair alone.

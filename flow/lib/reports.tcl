@@ -8,7 +8,7 @@ proc report_stage {name} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]

@@ -2,22 +2,101 @@ set stage_in 5_detail
 source flow/lib/session.tcl
 source flow/lib/save.tcl
 source flow/lib/reports.tcl
+source flow/lib/macros.tcl
+set block [ord::get_db_block]
 
 # CLOCK WIRES
 # Clock nets run on M5 and M6, well below the platform's clock wire figure.
 set_wire_rc -clock -layer M5
 
+# REGISTER FILE CLOCKS
+# The tree builder would put the register files on a macro tree of their own,
+# clocked well before the flops. Their clock pins leave the net for the build
+# and join the register tree after it.
+set macro_clocks {}
+foreach inst [macro_instances] {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {![get_property $pin is_clock]} continue
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "clock: [llength $macro_clocks] register file clock pins held out of the tree"
+
 # TREE
 # The skew bound keeps the port registers near the mean arrival, which the port
-# budgets count from.
+# budgets count from, and the gated branches close to the free ones.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 30
+  -max_skew $clock_max_skew
+
+# Each register file gets a buffer of its own beside the nearest leaf buffer
+# that drives clock gates, of the same size and on the same net. Its clock
+# then arrives with the gates', about 30 ps before the flops, which pays the
+# macro inputs' 50 ps of hold from the write side's setup slack instead of
+# hold buffers on every input. The pins' load would slow a shared leaf.
+proc gate_leaf_nets {net} {
+  set leaves {}
+  set drives_gate 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend leaves {*}[gate_leaf_nets [$out getNet]] }
+      }
+    } elseif {[string match ICG* $master]} {
+      set drives_gate 1
+    }
+  }
+  if {$drives_gate} { lappend leaves $net }
+  return $leaves
+}
+proc box_center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set macro_buffers [dict create]
+foreach pair $macro_clocks {
+  lassign $pair iterm net
+  set macro [$iterm getInst]
+  if {![dict exists $macro_buffers [$macro getName]]} {
+    lassign [box_center [$iterm getBBox]] x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf [gate_leaf_nets $net] {
+      foreach driver [$leaf getITerms] {
+        if {![$driver isOutputSignal]} continue
+        lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} { set best [$driver getInst]; set best_distance $distance }
+      }
+    }
+    if {$best eq ""} { error "no leaf of [$net getName] for [$macro getName]" }
+    set name clkbuf_macro_[dict size $macro_buffers]
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    foreach pin [$best getITerms] {
+      if {[$pin isInputSignal]} { [$buffer findITerm [[$pin getMTerm] getName]] connect [$pin getNet] }
+    }
+    set output [odb::dbNet_create $block clknet_macro_[dict size $macro_buffers]]
+    $output setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+      if {[$pin isOutputSignal]} { $pin connect $output }
+    }
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers [$macro getName] $output
+    puts "clock: [$macro getName] on $name beside [$best getName] ([[$best getMaster] getName])"
+  }
+  $iterm connect [dict get $macro_buffers [$macro getName]]
+}
+global_connect
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS BEHIND THE TREE
 set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -clock clk

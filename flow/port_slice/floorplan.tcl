@@ -35,7 +35,6 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, d
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-source flow/lib/tracks.tcl
 
 # MACROS
 # Each FIFO's pair stands back to back at mid-height, pins facing out, so that
@@ -71,6 +70,16 @@ foreach fifo {write read} center [list [expr {$die_width / 4}] [expr {3 * $die_w
   puts "floorplan: $fifo FIFO macros [$west getName] R0 at $west_x $macro_y, [$east getName] MY at $east_x $macro_y"
 }
 foreach inst [macro_instances] { $inst setPlacementStatus FIRM }
+
+# TRACKS
+# The register files' M4 pins sit on a 0.048 um pitch but off the default M4
+# tracks, where the router finds no way into them; the M4 tracks are moved
+# onto the pins of the placed macros.
+set pin_box [[[lindex [macro_instances] 0] findITerm wdata_in\[0\]] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set m4_y_offset [expr {fmod($pin_y, 0.048)}]
+puts [format "floorplan: M4 tracks at %.3f um offset, through the macro pins at y %.3f" $m4_y_offset $pin_y]
+source flow/lib/tracks.tcl
 
 # ROWS, TAPS AND KEEP-OUTS
 # The halo keeps rows off the macros' edges, and a blockage over it keeps global

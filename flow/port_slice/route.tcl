@@ -1,0 +1,15 @@
+set ::clock_tree_built 1
+set stage_in 7_global_route
+source flow/lib/session.tcl
+source flow/lib/save.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The global route is not kept in the database, so it is made again first.
+global_route -congestion_report_file $build/8_route_congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
+check_antennas -report_file $build/8_route_antenna.rpt
+
+save_stage 8_route

@@ -1,0 +1,28 @@
+# SIGN-OFF, BENCH AND MODELS
+# The sign-off command judges; these targets only call it and the models.
+.PHONY: bench mutants model early-top-synth ci signoff-slice signoff-top
+
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS ?= $(THREADS)
+
+bench:
+	signoff run -j $(SIGNOFF_JOBS) signoff/lightship_axi.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
+	signoff run -j $(SIGNOFF_JOBS) signoff/port_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_slice
+
+mutants:
+	signoff run -j $(SIGNOFF_JOBS) signoff/lightship_axi.toml --only mutants --out $(SIGNOFF_OUT)/mutants_top
+
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+# The top's early check in CI runs on its synthesized netlist.
+early-top-synth: $(TOP_NETLIST)
+	signoff run -j $(SIGNOFF_JOBS) signoff/lightship_axi.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/lightship_axi.early_synth
+
+ci: bench mutants ci-flow early-slice early-top-synth xcheck
+
+signoff-slice:
+	signoff run -j $(SIGNOFF_JOBS) signoff/port_slice.toml --out $(SIGNOFF_OUT)/port_slice
+
+signoff-top:
+	signoff run -j $(SIGNOFF_JOBS) signoff/lightship_axi.toml --out $(SIGNOFF_OUT)/lightship_axi
