@@ -21,7 +21,8 @@ module fakeregfile_64x64 (
       if ($isunknown(raddr_in)) begin
         rdata_out <= 'x;
       end else if (wen_in !== 1'b0 && (waddr_in === raddr_in || $isunknown(waddr_in))) begin
-        $error("fakeregfile_64x64: read and write of address %0d in one cycle", raddr_in);
+        a_one_port_per_address: assert (1'b0)
+          else $error("fakeregfile_64x64: read and write of address %0d in one cycle", raddr_in);
         rdata_out <= 'x;
       end else begin
         rdata_out <= mem[raddr_in];
