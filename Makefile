@@ -162,3 +162,4 @@ clean:
 -include flow/lightship_axi.mk
 include tools/xcheck.mk
 include project.mk
+include tools/scan.mk
