@@ -46,7 +46,9 @@ First review
      - The 32-cycle round trip is the entry's life at the slice; W release
        starts in the AW grant cycle. The plan derives the life.
      - ``roundtrip`` run, printing the rate at a NoC latency that gives a
-       32-cycle entry life
+       32-cycle entry life. Measured 17.6 GB/s for writes but 13.9 GB/s for
+       reads; the cause of the read shortfall is not found yet, so this stays
+       open.
    * - DR-04
      - A 128-byte exclusive split in two gets OKAY for one half and EXOKAY for
        the other, and memory is half written.
@@ -88,15 +90,16 @@ First review
      - high
      - A chain may change once, at its end, from ``clk`` to ``cfg_clk``
        through a DLLx1 lockup latch.
-     - open: scan shift simulation through every chain and the chain-length
-       report come with chain stitching
+     - ``make scan-shift``: every chain flushed on the laid-out netlists
+       (30 of 30 pass) and the chain-length report (5.1% apart)
    * - DR-09
      - During scan shift the flops driving the macros' enables hold random
        values, and reads and writes of one address collide.
      - medium
      - The collar holds both macro enables low while ``test_mode`` is high.
-     - macro model assertion (same-address read and write); open: the scan
-       shift simulation with the macro models present
+     - macro model assertion (same-address read and write); ``make
+       scan-shift`` with the macro models present, checking that no macro
+       enable leaves 0
    * - DR-10
      - The top needs a buffer per switching port, station, queue and skid
        flops: about 20,000 cells, not 16,000. One address a cycle from one
@@ -105,7 +108,9 @@ First review
      - Top size measured at first synthesis; queue depth three per port and
        direction; throughput claim restated.
      - first synthesis cell counts per level in the runs; ``singlebeat`` run
-       (single-beat bursts from four ports)
+       (single-beat bursts from four ports): 1.0 write requests per cycle but
+       0.78 read requests, so the read half of the restated claim is still
+       open
    * - DR-11
      - About 1,530 signals cross the spine near the east end; a 50 um spine
        has 1,370 tracks on M4 and M6, and the top's cells need M2.
