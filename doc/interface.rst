@@ -164,7 +164,8 @@ be issued. WSTRB is passed as given.
 Flow control and outstanding transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port keeps ``OUTSTANDING`` (8) table entries for reads and 8 for writes.
+Each port keeps ``OUTSTANDING`` (16) table entries for reads and 16 for
+writes.
 A subburst holds an entry from its issue until its last R beat (reads) or its
 B (writes) arrives. The entry of the final subburst of a write burst is held
 until the merged B has been accepted at the slave port, so B is never

@@ -64,7 +64,7 @@ Runs
 ----
 
 Each run is selected by ``+test`` and runs in the Verilator build from the
-project root with ``+period_ns`` appended. Together the runs take about 13 s
+project root with ``+period_ns`` appended. Together the runs take about 12 s
 on the current RTL.
 
 .. list-table::
@@ -93,17 +93,25 @@ on the current RTL.
    * - ``mbist``
      - With ``mbist_en`` high, start through the ring, poll done and busy,
        read BIST_CYCLES and every slice's BIST_STATUS (all done, none failed).
-       Then a core reset, functional traffic, and a start with ``mbist_en``
-       low that must be ignored. Fails above 5,000 cycles.
+       A second run with another start 600 cycles into it, which must be
+       ignored: one run, the same BIST_CYCLES, busy low after done. Then a
+       ring reset while the core is held in reset, after which the top's
+       BIST_STATUS and BIST_CYCLES and every slice's BIST_STATUS read 0.
+       Then the core reset ends, functional traffic, and a start with
+       ``mbist_en`` low that must be ignored. Fails above 5,000 cycles.
      - ``mbist_cycles``
      -
    * - ``regulation``
      - Read, write and combined budgets on three ports while three others run
        unregulated, a port with small budgets and the regulate bit clear, a
-       period changed in the middle of a period, a budget of 0 and its
-       restore, a write budget spent while the W beats of an accepted burst
-       still flow, and the stall monitor around its limit, with W ahead of AW,
-       after a clear and up to saturation at 255. Then ten clears of
+       PERIOD of 1 with budgets of 1 (port 4, reads and writes must keep
+       flowing), a write budget under BREADY stalls (port 2, see *Mutants*),
+       a period changed in the middle of a period, a budget of 0 and its
+       restore, and a write budget spent while the W beats of an accepted
+       burst still flow. On port 0, STALL_LIMIT is programmed, a core reset
+       follows, and the limit must hold after the refresh, then the count
+       saturates at 255. On port 5, the stall monitor around its limit, with
+       W ahead of AW, after a clear and up to saturation at 255. Then ten clears of
        STALL_STATUS while a burst passes the limit every few cycles, so that
        a clear meets a burst in the same cycle. Since the bench cannot see
        when the clear reaches the core, the count must lie within the bursts
@@ -128,13 +136,14 @@ on the current RTL.
        throughout on one port. The NoC returns SLVERR and DECERR on about 10%
        of R beats and B, interleaves IDs and stalls every channel. Then both
        counterexamples of the protocol models as directed writes (see
-       below).
+       below), and errors carried while other writes are in flight.
      -
      - DR-01, DR-04, DR-12; protocol model counterexamples 1 and 2
    * - ``stalls``
      - Random VALID and READY on every channel of every port and of the
        master port, BREADY held low for 200 cycles under back-to-back
-       single-beat writes, RREADY stalls with four reads in flight, and
+       writes on ports 3, 4 and 7 (on port 7 every fifth write has 6
+       beats), RREADY stalls with four reads in flight, and
        master WREADY stalls during 16-beat narrow exclusive writes.
      -
      - DR-02, DR-05, DR-13
@@ -240,6 +249,184 @@ of the write table were run outside the bench. Without the same-cycle bypass,
 the two writes of the middle step failed and no other write of the run did. With only the own B carried on from a freed entry, the first two
 response sets of counterexample 1 failed, as did random bursts.
 
+Scan shift
+----------
+
+``make scan-shift`` flushes every scan chain of the laid-out netlists in the
+simulator, with the register file model present. The standard cells are
+modelled from the kit's LVT and SLVT Liberty, which Yosys turns into Verilog
+under ``build/scan/`` at run time. Yosys leaves out the integrated clock gate,
+so ``ICGx1_ASAP7_75t_L`` takes its model from ``models/``. The DLLx1 lockup
+latch comes from its Liberty latch group, transparent while ``clk`` is low.
+
+The testbench (``tests/scan/scan_shift_tb.sv``) holds ``test_mode`` and
+``scan_en`` high, ``mbist_en`` low and both resets released, and drives
+``clk`` and ``cfg_clk`` from one 10 ns waveform. The other inputs are left
+undriven, so their X must not reach the chains. Each scan input gets a walking
+one across 16-bit words followed by a walking zero (512 bits), started 17
+bits further on at each port. The run lasts the longest chain plus 512
+shifts, and ``scan_out`` is read just before each falling edge.
+
+A chain passes when
+
+* ``scan_out`` first leaves X after exactly as many shifts as the chain map
+  has flops, which the four-state simulator allows because every flop starts
+  unknown, and
+* every later bit equals the bit shifted in that many shifts before,
+  complemented where the map gives the chain's ``scan_out`` as inverted.
+
+A checker is bound into every register file model. It fails the run if the
+read or write enable is anything but 0 at any clock edge of its port, and it
+also counts the edges, so a macro without a clock fails as well. The model's
+own assertion on a read and write of one address stays armed.
+
+``make scan-report`` writes the chain-length report from the slice's map
+(``scan_chains.txt``, traced from the final DEF) and the top's map. It fails
+if there are more than 32 chains in all (eight slices of three and the top's
+own) or if the shortest chain is more than 10% below the longest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Netlist
+     - Result
+   * - ``scan-report``
+     - chain maps of the slice and the top
+     - 8 x 3 + 6 = 30 chains; slice chains 1,988 flops, top chains 1,886
+       and 1,887; shortest 5.1% below the longest
+   * - ``scan-shift-slice``
+     - ``port_slice`` after final
+     - 3 of 3 chains pass, 2,500 shifts, no macro enable off 0
+   * - ``scan-shift-bad``
+     - copy of the slice with chain 1 cut at flop 1,000 (scan input left
+       undriven) and chain 2 a flop short at flop 500
+     - chain 1 fails (``scan_out`` never leaves X), chain 2 fails (length
+       seen 1,987, 450 bits wrong), chain 0 passes; the target requires
+       exactly this
+   * - ``scan-shift-top``
+     - ``lightship_axi`` after detailed placement, with the stitching record
+       as its map and each slice as its routed netlist
+     - 30 of 30 chains pass, 2,500 shifts, 32 macros with both enables at 0
+
+The four targets take 15 to 25 s together at four threads. The run is
+recorded in *Scan shift, first run*.
+
+The shift test does not check:
+
+* capture, so the functional leg of every scan flop's input mux and the
+  logic ahead of it are untested;
+* timing, because the cells have no delays: hold on the shift paths and the
+  half cycle that the lockup latch gives between ``clk`` and ``cfg_clk``
+  rest on the shift mode's timing;
+* ``scan_out`` during the first shifts, where it is X until the chain is
+  flushed, beyond the shift at which it leaves X;
+* the reset synchronizers and the first stages of crossing synchronizers,
+  which are not scanned;
+* the top's clock tree, which its current netlist does not have yet.
+
+Mutants
+-------
+
+The mutation check of the sign-off met its bars but left eight survivors.
+Each was answered with a directed test inside an existing run, and the RTL
+was not changed. A mutant sits in one instance, so each test drives the port
+of the slice that holds it. To show that a test catches its mutant, we built
+the bench against the sign-off's mutated netlist and selected the mutant by
+number, then repeated the whole mutation check with the new bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Survivor
+     - Test
+     - Result
+   * - ``ring_node.sv:178``, slice 0: STALL_LIMIT goes to the core under
+       the wrong item number, so the core keeps a limit of 0
+     - ``regulation``, port 0: STALL_LIMIT 6 and the monitor set, a core
+       reset alone, then bursts with 4 to 9 stall cycles
+     - caught, STALL_STATUS 060d where 030d is expected
+   * - ``budget_unit.sv:49``, slice 4: ARREADY low in the first cycle of
+       every period
+     - ``regulation``, port 4: PERIOD 1 with budgets of 1, reads and writes
+       hammered for 200 cycles
+     - caught, no AR taken
+   * - ``lightship_axi.sv:538``: the top node and the output register miss
+       the ring reset
+     - ``mbist``: ring reset while the core is held in reset after a BIST
+       run, then the status registers read
+     - caught, BIST_STATUS 0001 and BIST_CYCLES 0509 where 0 is expected
+   * - ``ring_top_node.sv:83``: start_pending cleared only on the return of
+       the acknowledge
+     - ``mbist``: a start 600 cycles into a run, one run only
+     - not caught (below)
+   * - ``write_table.sv:171``, slice 7, entry 10: the final flag is never set
+     - ``stalls``: BREADY low for 200 cycles on port 7 as well, with 40
+       writes queued
+     - caught in both seeds, the B of the burst in entry 10 never comes
+   * - ``slave_interface.sv:122``, slice 2: every cycle with AWVALID high
+       uses the write budget
+     - ``regulation``, port 2: write budget under BREADY stalls (below)
+     - caught, no AW in the 70 cycles after BREADY rose
+   * - ``write_table.sv:175``, slice 2, entry 14: every B response is merged
+       into entry 14
+     - ``bursts``, port 2: fifteen writes wait for their B while a sixteenth
+       on another ID gets SLVERR, then DECERR
+     - caught, BRESP 2 where 0 is expected
+   * - ``stall_monitor.sv:136``, slice 0: STALL_STATUS.count wraps at 255
+     - ``regulation``, port 0: 270 bursts past a limit of 0
+     - caught, STALL_STATUS 111b where ff1b is expected
+
+The write budget under BREADY stalls runs on port 2 with PERIOD 100 and a
+write budget of 8. A master hammers single-beat writes, and the period grid
+is anchored on the first group after a spent budget. BREADY is held low from
+10 cycles into the second period until 30 cycles into the sixth, so the
+write table fills and AWVALID waits with AWREADY low through the whole fifth
+period. On the current RTL the periods take 8, 8, 8, 3 and 0 AW and then 8
+in the 70 cycles after BREADY rises. The test requires at most the budget in
+every period, exactly the budget after the stall ends, and whole groups
+afterwards. The mutant spends its budget on the waiting cycles at the start
+of the sixth period and takes nothing until the next.
+
+The bursts run also holds the B of a burst on ID 6 and of a later burst on
+ID 5 while a 6-beat burst on ID 5 carries SLVERR or DECERR from its first
+subburst into its second, three cases in all. This shape did not catch the
+entry-14 mutant, because three bursts never reach entry 14, but it checks the
+carry with other bursts in flight and stays in.
+
+The entries 10 and 14 that these mutants need exist because the write table
+of the current RTL has 16 entries, where *Flow control and outstanding
+transfers* gives 8. Both tests are written so that they pass with either
+size. The difference between the RTL and the specification is left open.
+
+The start_pending mutant drops a start that is written while an earlier
+start is still crossing to the core, where the RTL sends it after the
+earlier one. If the earlier start began a run, the later one is a start
+during that run and both designs ignore it. A difference shows only when the
+earlier start is ignored because a run is just ending and the later one is
+written after the end, within the few ``cfg_clk`` cycles of the crossing.
+*Memory BIST* gives neither the delay from the frame to the core nor the
+moment from which a start counts as during a run, so the bench cannot tell
+which outcome is right in that window. Two starts written back to back are
+not tested for the same reason, and the mutant stays a survivor.
+
+The whole mutation check, repeated with the new bench, drew the same 50
+mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - before
+     - 26 of 30
+     - 16 of 20, 2 more proved equivalent
+   * - with the tests above
+     - 29 of 30, the start_pending mutant left
+     - 20 of 20, 2 more proved equivalent
+
 Coverage
 --------
 
@@ -294,3 +481,9 @@ below.
   its 4th byte writes nothing. CONTROL is written with bits 1:0 only, because
   the read value of its other bits is not given.
 * R beats of different IDs are checked only for the order within each ID.
+* With a master that keeps requesting and nothing else holding READY low, a
+  regulated port takes its whole budget in every period. The group check of
+  the budgets and the write budget under BREADY stalls rest on this.
+* After a ring reset while the core is held in reset, the status registers
+  read their reset value of 0 until the core is released, because the core
+  in reset has no other value to report.
