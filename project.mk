@@ -16,10 +16,19 @@ model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 # The top's early check in CI runs on its synthesized netlist.
-early-top-synth: $(TOP_NETLIST)
+early-top-synth: $(TOP_NETLIST) abstract-slice
 	signoff run -j $(SIGNOFF_JOBS) signoff/lightship_axi.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/lightship_axi.early_synth
 
-ci: bench mutants ci-flow early-slice early-top-synth xcheck
+# The top's early check takes the slice's views from its placed database, so
+# that CI needs no routing.
+ci:
+	$(MAKE) bench
+	$(MAKE) mutants
+	$(MAKE) ci-flow
+	$(MAKE) early-slice
+	$(MAKE) check-floorplan
+	$(MAKE) ABSTRACT_STAGE=5_detail early-top-synth
+	$(MAKE) xcheck
 
 signoff-slice:
 	signoff run -j $(SIGNOFF_JOBS) signoff/port_slice.toml --out $(SIGNOFF_OUT)/port_slice
