@@ -6,7 +6,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 
 bench:
-	signoff run -j $(SIGNOFF_JOBS) signoff/lightship_axi.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
+	signoff run -j $(SIGNOFF_JOBS) signoff/lightship_axi.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_top
 	signoff run -j $(SIGNOFF_JOBS) signoff/port_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_slice
 
 mutants:

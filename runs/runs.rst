@@ -110,6 +110,16 @@ is an estimate.
      - 3,604
      - 6684ffd, uncommitted flow and constraints
      - port_slice_signoff_1
+   * - slice 4, sign-off runs 2 and 3
+     - whole sign-off, SIGNOFF PASS
+     - 198.8
+     - 0
+     - 1.2
+     - 0
+     - 0
+     - 3,604
+     - d50ba00, the slice 4 layout
+     - port_slice_signoff_2
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.

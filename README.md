@@ -28,9 +28,7 @@ command's bench check on the RTL (`make bench`).
 | AR / AW latency, no contention | at most 8 cycles | 8 / 8 | 03d5266, bench `latency` | met |
 | R latency, no contention | at most 9 cycles | 9 | 03d5266, bench `latency` | met |
 | Memory BIST, all 32 macros | within 5,000 cycles | 1,289 (RTL) | 03d5266, bench `mbist` | met on RTL; gate level open |
-| Slice setup, func, SS, OCV | 0 ps or more | +198.8 ps, extracted | 68096e9, port_slice_signoff_1 | met |
-| Slice hold, func, FF | 0 ps or more | +5.7 ps, extracted | 68096e9, port_slice_signoff_1 | met |
-| Slice timing, shift and mbist | 0 ps or more | shift hold -89 ps, fixed in the constraints and passing in an `--only slack` run | 68096e9, port_slice_signoff_1 | open until a whole run |
+| Slice timing, all modes and corners | 0 ps or more | setup +198.8 ps, hold +1.2 ps | d50ba00, port_slice_signoff_2 | met |
 | Top setup, func, SS, OCV | 0 ps or more | -16.4 ps placed, ideal clocks | 6684ffd, lightship_axi_first_placement | open: not routed |
 | Slice static IR drop | 1% of the 3% | 0.41% | 68096e9, port_slice_signoff_1 | met |
 | Top static IR drop | 2% of the 3% | not measured | | open |
@@ -41,7 +39,7 @@ command's bench check on the RTL (`make bench`).
 | Scan chains | at most 32, within 10% | slice 3 x 1,988; top chains not stitched | 68096e9, port_slice_signoff_1 | open at the top |
 | Slice cells | about 25,000 | 16,241 synthesized, 21,037 routed | 8c38418, first_synthesis | below the estimate |
 | Top cells | about 16,000 | 20,999 synthesized | 8c38418, lightship_axi_first_placement | above the estimate |
-| Sign-off, slice | SIGNOFF PASS | FAIL: shift hold, crossings, record | 68096e9, port_slice_signoff_1 | open |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | d50ba00, port_slice_signoff_2 | met |
 | Sign-off, top | SIGNOFF PASS | not run | | open |
 
 ## Building
