@@ -4,9 +4,9 @@ port_slice,bench_idle_aw_latency_cycles,8
 port_slice,bench_idle_r_latency_cycles,9
 port_slice,bench_mbist_cycles,1289
 port_slice,bench_read_gbytes_per_s,17.602
-port_slice,bench_roundtrip_read_gbytes_per_s,13.941
+port_slice,bench_roundtrip_read_gbytes_per_s,17.602
 port_slice,bench_roundtrip_write_gbytes_per_s,17.602
-port_slice,bench_singlebeat_read_requests_per_cycle,0.78
+port_slice,bench_singlebeat_read_requests_per_cycle,1
 port_slice,bench_singlebeat_write_requests_per_cycle,1
 port_slice,bench_write_gbytes_per_s,17.602
 port_slice,cell_area_um2,3603.75

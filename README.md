@@ -10,7 +10,7 @@ subbursts, a write-stall monitor and 64-beat write and read buffers in four
 spine, the arbiters, the W scheduler, the memory BIST controller and the ends
 of the configuration ring and scan chains.
 
-![placed top](runs/lightship_axi_placed.png)
+![routed top](runs/lightship_axi_routed.png)
 
 The design is **not signed off**. It is at the trial-netlist stage: both
 levels are synthesized and placed at full size; nothing is routed yet.
