@@ -10,7 +10,10 @@ set ring [at_mean_arrival cfg_clk]
 set slave_inputs [get_ports s*_axi_* -filter "direction == input"]
 set slave_outputs [get_ports s*_axi_* -filter "direction == output"]
 set_input_delay {*}$core -max 320 $slave_inputs
-set_input_delay {*}$core -min 0 $slave_inputs
+# The slice's timing view holds its own tree's latency as a fixed part of each
+# hold check, so the 5% derate on that tree, about 8 ps at FF, is missing at
+# the top. The slave inputs keep 10 ps more, as flat timing showed they need.
+set_input_delay {*}$core -min -10 $slave_inputs
 set_output_delay {*}$core -max 320 $slave_outputs
 set_output_delay {*}$core -min 0 $slave_outputs
 
@@ -31,13 +34,29 @@ set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # TEST PINS
-# Static in operation and held by case analysis; the tester's scan ports get the
-# master port's budget.
-set test_inputs [get_ports {test_mode scan_en mbist_en scan_in*}]
+# Static in operation and held by case analysis, with the master port's budget.
+set test_inputs [get_ports {test_mode mbist_en}]
 set_input_delay {*}$core -max 450 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 450 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# The chains are only shifted in the shift mode; in operation their ports keep
+# the slices' own 200 ps for test pins, because the top's western chains end
+# over 500 um from their pins on the east edge.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max 200 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+
+# Each slice's chain 1 and the top's chain 27 end on ring flops behind their
+# lockup latches, so those scan outputs count from cfg_clk.
+set ring_scan_outputs [get_ports {scan_out[1] scan_out[4] scan_out[7] scan_out[10] scan_out[13] scan_out[16] scan_out[19] scan_out[22] scan_out[27]}]
+set core_scan_outputs [get_ports scan_out*]
+foreach port $ring_scan_outputs {
+  set core_scan_outputs [lsearch -all -inline -not -exact $core_scan_outputs $port]
+}
+set_output_delay {*}$core -max 200 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$ring -max 200 $ring_scan_outputs
+set_output_delay {*}$ring -min 0 $ring_scan_outputs
 
 # RESET PINS
 # Both resets are asynchronous at the pins and enter reset synchronizers that

@@ -22,10 +22,16 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival cfg_clk]
 
 # TESTER PORTS
-set ring_inputs [get_ports {cfg_rst_n cfg_in_valid cfg_in_data*}]
-set ring_outputs [get_ports {cfg_out_valid cfg_out_data*}]
-set core_inputs [get_ports {rst_n s*_axi_* m_axi_* mbist_en test_mode scan_en scan_in*} -filter "direction == input"]
+# Each slice's chain 1 and the top's chain 27 end on ring flops, so their scan
+# outputs go with the ring's outputs.
+set ring_scan_outputs [get_ports {scan_out[1] scan_out[4] scan_out[7] scan_out[10] scan_out[13] scan_out[16] scan_out[19] scan_out[22] scan_out[27]}]
+set ring_inputs [get_ports {cfg_in_valid cfg_in_data*}]
+set ring_outputs [concat [get_ports {cfg_out_valid cfg_out_data*}] $ring_scan_outputs]
+set core_inputs [get_ports {s*_axi_* m_axi_* mbist_en test_mode scan_en scan_in*} -filter "direction == input"]
 set core_outputs [get_ports {s*_axi_* m_axi_* scan_out*} -filter "direction == output"]
+foreach port $ring_scan_outputs {
+  set core_outputs [lsearch -all -inline -not -exact $core_outputs $port]
+}
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 $core_outputs
@@ -34,5 +40,22 @@ set_input_delay {*}$ring -max 2000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# RESET PINS
+# As in operation, both resets are asynchronous at the pins and enter reset
+# synchronizers that assert at once; their release is bounded to one core
+# period into the first stage and keeps no removal check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports cfg_rst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# CROSSINGS WHILE SHIFTING
+# Only the chains carry data from one clock to the other while shifting, and
+# only from clk into cfg_clk, through a lockup latch into a scan input. The
+# functional crossings keep no hold check, as in func: their flops take the
+# scan input or, at a synchronizer's first stage, hold nothing that shifts.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_pins -of_objects [all_registers -clock cfg_clk -cells] -filter "name == D"]
 
 source constraints/derates.sdc

@@ -268,23 +268,23 @@ and the width follows from the 4.5:1 ratio:
   channels leave east of column 3 is the east end, which must be at least
   30 um wide, or the floorplan script stops.
 
-.. list-table:: Strip from the slice abstract of 157.464 x 39.96 um
+.. list-table:: Strip from the routed slice's abstract of 164.808 x 42.66 um
    :header-rows: 1
 
    * - Figure
      - Value
    * - die
-     - 680.40 x 151.20 um, 4.50:1
+     - 719.28 x 159.84 um, 4.50:1
    * - slice pitch in a row
-     - 162.00 um (slice and channel, rounded up to 0.432 um)
+     - 169.344 um (slice and channel, rounded up to 0.432 um)
    * - channels between slices of a row
-     - 4.32 um
+     - 4.536 um
    * - spine
-     - 63.72 um
+     - 66.96 um
    * - edge rows, north and south
      - 3.24 um (12 rows)
    * - east end
-     - 34.34 um
+     - 43.85 um
 
 The slice outline above was solved with 12 um channels and a 30 um east end.
 We keep the channels narrow and give the difference to the east end, where
@@ -319,14 +319,68 @@ rest):
      - 1,335 to 1,546 at x = 410 to 490 um
      - 51 to 59%
      - 38 to 100
+   * - 66.96, routed slice, master port fenced
+     - 1,737, 1,395, 1,046
+     - 1,209 at x = 410 um
+     - 45%
+     - 1
 
-The busiest crossing is in column 2, near the boundary with column 3, where
-the placer puts the request queues, both arbiters and the W scheduler. East of
-column 3 only the granted requests and the W, R and B buses remain, about 500
-nets. At 63.72 um the overflow is a few tracks on the edges next to the slice
-pin rows, and no part of the die is over the router's capacity. One M6 pitch
-less (55.08 um) leaves no east end at 4.5:1. We therefore take 63.72 um, the
-lowest spine that keeps the ratio and a 30 um east end and still routes.
+At 63.72 um the busiest crossing was in column 2, near the boundary with
+column 3, where the placer put the request queues, both arbiters, the W
+scheduler and the W skid of the master interface. One M6 pitch less
+(55.08 um) leaves no east end at 4.5:1, so we keep the setting of 63.72 um.
+With the routed slice's taller outline the rounding to the M6 pitch makes it
+66.96 um.
+
+With the W skid held in the east end (see below), the busiest crossing
+carries 1,209 nets after the clock tree and its repair, and east of column 3
+about 560 remain. Cells packed against the slice pin rows left the router a
+track short on some 30 edges beside the pins, so the spine's outer 2.16 um on
+either side are kept free in global placement. One track over the router's
+reserve of a quarter is left on one edge, which still has free tracks, and
+the detailed route closes without violations.
+
+Master port fences
+~~~~~~~~~~~~~~~~~~
+
+Left free, the placer drew the W skid (4,060 registers, 28 entries of
+145 bits) to x = 400 to 500 um, about 250 um from the master port's pins. Its
+read multiplexer then crowded the spine there, and the paths from
+``m_axi_wready`` and ``m_axi_awready`` missed setup by up to 70 ps on the wire
+alone. Synthesis names gates apart from their module, so a fence drawn
+around the module's registers alone leaves the multiplexer outside, and the
+global route failed with 4,300 nets through the spine's mouth.
+
+The placement script therefore gathers, for each fence, the registers of its
+modules and every gate that lies only between them and the master port's
+pins. A gate with a source or load anywhere else stays outside. Resets and
+test pins count as neither.
+
+.. list-table:: Fences in the east end
+   :header-rows: 1
+
+   * - Fence
+     - Registers
+     - Gates
+     - Rows
+   * - W skid (``u_w_output``, ``u_w_scheduler.space``)
+     - 4,456
+     - 2,484
+     - the whole east end
+   * - return and output stages (``u_return``, both arbiters' ``u_output``)
+     - 591
+     - 172
+     - level with the spine
+
+The return and output stages are held level with the spine because, placed
+beside their pins in the corners, they sent their buses west through the edge
+rows under the slices, which overflowed there. The arbiters' request
+multiplexers stay outside: drawn into the east end, they took 3,200 nets
+through the spine's mouth. The fences guide global placement alone and are
+taken out after it, since the legalizer keeps every other cell out of a
+fence and drove the port buffers out of the east end. The last 20 um of both
+edge rows before the east end have a soft blockage, for the gates left
+outside the fences piled up there.
 
 Pins
 ~~~~
@@ -338,15 +392,22 @@ Pins
      - Ports
    * - north
      - ``s0_axi_*`` to ``s3_axi_*``, each pin straight above the slice pin that
-       it feeds, on the same layer (M5)
+       it feeds, on the same layer (M5), and each slice's ``scan_in`` and
+       ``scan_out`` bits
    * - south
-     - ``s4_axi_*`` to ``s7_axi_*``, each straight below its slice pin
+     - ``s4_axi_*`` to ``s7_axi_*``, each straight below its slice pin, and
+       those slices' scan bits
    * - east, M4, from south to north
-     - ``m_axi_ar*``, ``m_axi_r*``, test and scan pins, ``clk`` and ``rst_n``,
-       the ring (``cfg_*``), ``m_axi_b*``, ``m_axi_aw*``, ``m_axi_w*``
+     - ``m_axi_ar*``, ``m_axi_r*``, ``test_mode``, ``scan_en``, ``mbist_en``
+       and the top's chains (``scan_in[29:24]``, ``scan_out[29:24]``),
+       ``clk`` and ``rst_n``, the ring (``cfg_*``), ``m_axi_b*``,
+       ``m_axi_aw*``, ``m_axi_w*``
 
 The slave ports are placed from the slice pins found on each instance, so
-they follow any change of the slice's pin order. The port buffers sit in the
+they follow any change of the slice's pin order. A slice's scan bits take the
+M5 track nearest its scan pins that keeps two tracks from the slave pins, so
+its chains reach the die edge across the slice on M7, about 45 um, and not
+650 um along the spine as from the east edge. The port buffers sit in the
 edge rows, a few microns from both ends of each net. The clocks enter near the
 middle of the east edge, level with the spine, where the trunk runs west.
 
@@ -358,6 +419,87 @@ channels. The rows are cut half a channel on each side of a slice, which
 leaves the channels without rows, and one row above and below each slice.
 Taps stand every 25 um along the rows of the spine, the east end and the edge
 rows.
+
+Clock trunks
+~~~~~~~~~~~~
+
+``clk`` and ``cfg_clk`` enter on the east edge level with the spine and run
+west along the spine's centre line, ``cfg_clk`` 4.32 um north of ``clk``.
+Each trunk is a chain of ``BUFx12f`` repeaters at most 60 um apart, with a
+tap buffer below the clock pins of every column and one in the middle of the
+east end. A tap drives its column's two slice clock pins and the top's own
+clock sinks nearest it in x. The trunk and tap cells are placed by script and
+held, and the tree builder then grows the trees below the taps and balances
+them against each other, with the insertion delay of the slice's timing view
+counted at each slice pin. Given the tap nets alone, it balanced each tap by
+itself, left the gated branches apart and spread the top's registers over
+450 ps. ``cfg_clk`` is built the same way and not balanced to ``clk``.
+
+.. list-table:: Mean clock arrival at SS after the tree, placement estimates
+   :header-rows: 1
+
+   * - Tap
+     - Top registers (ps)
+     - Slice registers (ps)
+   * - east end
+     - 570.7
+     - no slice
+   * - column 3
+     - 571.3
+     - 552.8
+   * - column 2
+     - 569.3
+     - 551.4
+   * - column 1
+     - 570.8
+     - 549.7
+   * - column 0
+     - 570.9
+     - 565.1
+
+The slice column counts the pin's arrival and the slice's own mean insertion
+delay of 134.4 ps at SS, taken from the routed slice. The slices are clocked
+6 to 21 ps ahead of the top's registers, which helps hold into the slices.
+Most of the latency is the trunk to column 0, about 420 ps at SS over
+650 um, and the builder delays the eastern taps to match it.
+
+Top scan chains
+~~~~~~~~~~~~~~~
+
+Every register of the top except the synchronizers' first stages is a scan
+flop, 11,319 in all, 88 of them on ``cfg_clk``. They are stitched into six
+chains after global placement, in strips of equal count from west to east.
+The flops behind one clock gate follow each other, the gates taken by their
+distance from the scan input, and each group runs as a serpentine of 2.7 um
+columns. Ordered by place alone, the W skid's 28 gated entries left 1,500
+scan inputs that missed hold after the tree; grouped by gate, the hold misses
+after the tree fell from 6,991 to 2,558. The ``cfg_clk`` flops end the chain
+whose strip holds them, behind a ``DLLx1`` lockup latch open while ``clk`` is
+low, and no chain ends on a synchronizer.
+
+.. list-table:: Top scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Clocks
+     - ``scan_out``
+   * - 24 to 26
+     - 1,887 each
+     - ``clk``
+     - inverted
+   * - 27
+     - 1,886
+     - 1,798 on ``clk``, the lockup latch, 88 on ``cfg_clk``
+     - true
+   * - 28, 29
+     - 1,886 each
+     - ``clk``
+     - true
+
+The slice chains hold 1,988 flops each, so the top's are 5% shorter, within
+the 10% allowed. ``make scan-chains-top`` traces the chains from the final
+DEF into ``scan_chains.txt``, the map handed to test.
 
 Top power grid
 ~~~~~~~~~~~~~~
@@ -382,10 +524,10 @@ Top power grid
      - 0.544, 10.8
    * - M8
      - straps
-     - 1.6, 21.6
+     - 2.0, 10.8
    * - M9
-     - straps, the top's supply pins
-     - 1.6, 21.6
+     - straps, the top's supply pins, fed at the bumps
+     - 2.0, 10.8
 
 The M6 pitch is twice the slice's, because the spine is short of horizontal
 tracks and carries few cells. The vias between M6 and M7 get a cut pitch of
@@ -394,6 +536,44 @@ arrays break the cut spacing rules. The grid generator would run the core's
 M5 and M6 straps straight across a slice, where an M6 strap shorts to the
 slice's own pins, so M5 and M6 are fenced off over the slices and their
 channels while the grid is built. Both supply nets then read as fully
-connected. The platform gives M8 and M9 no resistance, so the placement
-script sets the extraction rules' figures for them. The static drop of the top
-grid has not been analysed yet.
+connected. The platform gives M8 and M9 no resistance, so the layout
+scripts set the extraction rules' figures for them.
+
+The top carries the current of all eight slices, 39.6 mW each in the slice's
+own sign-off run, of which 34.2 mW are its four register files. With the
+top's own cells that is about 3 W/mm\ :sup:`2` over the strip. The budget at
+the top is 2%, so M8 and M9 are drawn at their widest (2.0 um, the layers'
+largest width) and a pair every 10.8 um, which quarters the sheet resistance
+of the first grid's 1.6 um pairs every 21.6 um.
+
+Bumps
+~~~~~
+
+The strip is fed through a bump array over the whole die. Every bump is a
+16 um pad on a 43.2 um grid, four M9 pitches, so that each pad lies over the
+M9 straps of its own net. VDD and VSS alternate in a checkerboard.
+
+.. list-table:: Bump array
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - pad
+     - 16 x 16 um
+   * - grid
+     - 43.2 um both ways, 17 columns and 4 rows
+   * - first column and row (pad centre)
+     - x = 14.04 um, y = 15.12 um
+   * - net
+     - VDD where column and row add up to an even number, else VSS
+   * - bumps
+     - 34 VDD, 34 VSS
+
+The sign-off configuration feeds each net at three points, 6 um apart, along
+every M9 strap of the net under each of its pads, 153 points a net.
+``flow/lightship_axi/bumps.py`` prints them from the layout.
+
+This grid does not meet the budget yet. With every slice at the 39.6 mW of
+its own run, the worst VDD drop is 21.7 mV (3.1%), at the point where the
+first slice's current is drawn; the eight slices read 2.0 to 3.1% and the
+top's own cells at most 2.1%, in the corner of the north edge row.

@@ -1,21 +1,26 @@
 # TOP LAYOUT
 # Synthesis of the top (synth-top) stands in the Makefile. The slice enters as
-# its abstract and its timing views, one a corner.
+# its abstract and its timing views, one a corner, and its layout at the end.
 TOP_FUNC_SDC ?= constraints/lightship_axi_func.sdc
 TOP_CONFIG ?= signoff/lightship_axi.toml
 SLICE_LEF ?= $(SLICE)/abstract/port_slice.lef
 SLICE_LIB_SS ?= $(SLICE)/abstract/port_slice_SS.lib
 SLICE_LIB_FF ?= $(SLICE)/abstract/port_slice_FF.lib
-TOP_FLOW := flow/lightship_axi/setup.tcl flow/lib/session.tcl flow/lib/libraries.tcl flow/lib/save.tcl flow/lib/reports.tcl
+SLICE_GDS ?= $(SLICE)/port_slice.gds
+TOP_FLOW := flow/lightship_axi/setup.tcl flow/lightship_axi/session.tcl flow/lib/session.tcl flow/lib/libraries.tcl \
+  flow/lib/save.tcl flow/lib/reports.tcl
 TOP_ENV := LEVEL=lightship_axi BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FUNC_SDC) \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS) SLICE_LIB_FF=$(SLICE_LIB_FF)
 
-.PHONY: floorplan-top place-top early-top picture-top
+.PHONY: floorplan-top place-top clock-top route-top final-top gds-top scan-chains-top early-top picture-top flat-timing-top \
+  picture-routed-top
 
-# Each stage saves a database and a DEF. PLACE_FROM=4_repair (or a later stage)
-# runs placement again from the stage before it.
+# Each stage saves a database and a DEF, and the next one starts from it.
 floorplan-top: $(TOP)/1_floorplan.odb
-place-top: $(TOP)/6_route.odb
+place-top: $(TOP)/5_detail.odb
+clock-top: $(TOP)/6_clock.odb
+route-top: $(TOP)/8_route.odb
+final-top: $(TOP)/9_final.odb
 
 $(TOP)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(TOP_FLOW) \
   flow/lightship_axi/floorplan.tcl flow/lib/pins.tcl flow/lib/tracks.tcl
@@ -24,12 +29,51 @@ $(TOP)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_
 $(TOP)/2_scan.odb: $(TOP)/1_floorplan.odb flow/lib/scan_swap.tcl
 	$(TOP_ENV) $(PNR) flow/lib/scan_swap.tcl > $(TOP)/2_scan.log 2>&1 || { tail -20 $(TOP)/2_scan.log; exit 1; }
 
-$(TOP)/6_route.odb: $(TOP)/2_scan.odb flow/lightship_axi/place.tcl
-	$(TOP_ENV) $(PNR) flow/lightship_axi/place.tcl > $(TOP)/place.log 2>&1 || { tail -20 $(TOP)/place.log; exit 1; }
+# Port buffers, then global placement.
+$(TOP)/3_global.odb: $(TOP)/2_scan.odb flow/lightship_axi/place.tcl flow/lightship_axi/fence.tcl
+	$(TOP_ENV) $(PNR) flow/lightship_axi/place.tcl > $(TOP)/3_global.log 2>&1 || { tail -20 $(TOP)/3_global.log; exit 1; }
 
-$(TOP)/5_detail.odb: $(TOP)/6_route.odb
+# Chains are stitched by location once the flops have their places.
+$(TOP)/3_stitch.odb: $(TOP)/3_global.odb flow/lightship_axi/scan_stitch.tcl
+	$(TOP_ENV) $(PNR) flow/lightship_axi/scan_stitch.tcl > $(TOP)/3_stitch.log 2>&1 || { tail -20 $(TOP)/3_stitch.log; exit 1; }
 
-# CHECKS AND PICTURE
+$(TOP)/4_repair.odb: $(TOP)/3_stitch.odb flow/lightship_axi/repair.tcl
+	$(TOP_ENV) $(PNR) flow/lightship_axi/repair.tcl > $(TOP)/4_repair.log 2>&1 || { tail -20 $(TOP)/4_repair.log; exit 1; }
+
+$(TOP)/5_detail.odb: $(TOP)/4_repair.odb flow/lightship_axi/detail_place.tcl
+	$(TOP_ENV) $(PNR) flow/lightship_axi/detail_place.tcl > $(TOP)/5_detail.log 2>&1 || { tail -20 $(TOP)/5_detail.log; exit 1; }
+
+# CLOCK TREE
+# Trunks along the spine with a tap at each column, then the repair behind them.
+$(TOP)/6_clock.odb: $(TOP)/5_detail.odb flow/lightship_axi/clock.tcl
+	$(TOP_ENV) $(PNR) flow/lightship_axi/clock.tcl > $(TOP)/6_clock.log 2>&1 || { tail -20 $(TOP)/6_clock.log; exit 1; }
+
+# ROUTING
+$(TOP)/7_global_route.odb: $(TOP)/6_clock.odb flow/lightship_axi/global_route.tcl flow/lightship_axi/spine.tcl
+	$(TOP_ENV) $(PNR) flow/lightship_axi/global_route.tcl > $(TOP)/7_global_route.log 2>&1 || { tail -20 $(TOP)/7_global_route.log; exit 1; }
+
+$(TOP)/8_route.odb: $(TOP)/7_global_route.odb flow/lightship_axi/route.tcl
+	$(TOP_ENV) $(PNR) flow/lightship_axi/route.tcl > $(TOP)/8_route.log 2>&1 || { tail -20 $(TOP)/8_route.log; exit 1; }
+
+$(TOP)/9_final.odb: $(TOP)/8_route.odb flow/lightship_axi/final.tcl
+	$(TOP_ENV) $(PNR) flow/lightship_axi/final.tcl > $(TOP)/9_final.log 2>&1 || { tail -20 $(TOP)/9_final.log; exit 1; }
+
+# GDS
+# The top's cells and the slice's own GDS merged into the final DEF.
+gds-top: $(TOP)/lightship_axi.gds
+
+$(TOP)/lightship_axi.gds: $(TOP)/9_final.odb $(SLICE_GDS) $(SLICE_LEF) flow/lightship_axi/merge_gds.py
+	DEF=$(TOP)/9_final.def GDS=$@ SLICE_LEF=$(SLICE_LEF) SLICE_GDS=$(SLICE_GDS) \
+	  klayout -zz -r flow/lightship_axi/merge_gds.py > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
+# SCAN CHAINS
+# The top's chain map handed to test, traced from the final layout.
+scan-chains-top: $(TOP)/scan_chains.txt
+
+$(TOP)/scan_chains.txt: $(TOP)/9_final.odb flow/lightship_axi/scan_chains.py scripts/scan_chains.py
+	python3 flow/lightship_axi/scan_chains.py $(TOP)/9_final.def -o $@
+
+# CHECKS AND PICTURES
 early-top: $(TOP)/5_detail.odb
 	signoff run $(TOP_CONFIG) --early $(TOP)/5_detail.def --out $(BUILD)/signoff/lightship_axi.early
 
@@ -37,3 +81,19 @@ picture-top: runs/lightship_axi_placed.png
 runs/lightship_axi_placed.png: $(TOP)/5_detail.odb flow/lightship_axi/picture.tcl
 	SLICE_LEF=$(abspath $(SLICE_LEF)) PICTURE_DEF=$(abspath $(TOP)/5_detail.def) PICTURE_PNG=$(abspath $@) \
 	  $(PICTURE) flow/lightship_axi/picture.tcl > $(TOP)/picture.log 2>&1
+
+picture-routed-top: runs/lightship_axi_routed.png
+runs/lightship_axi_routed.png: $(TOP)/9_final.odb flow/lightship_axi/picture.tcl
+	SLICE_LEF=$(abspath $(SLICE_LEF)) PICTURE_DEF=$(abspath $(TOP)/9_final.def) PICTURE_PNG=$(abspath $@) \
+	  PICTURE_WIDTH=1200 $(PICTURE) flow/lightship_axi/picture.tcl > $(TOP)/picture_routed.log 2>&1
+
+# FLAT TIMING
+# Both levels at once, each slice copy with its own parasitics, in every mode;
+# it fails on any missed check.
+SLICE_SPEF ?= $(BUILD)/signoff/port_slice/parasitics/SS.spef
+flat-timing-top: $(TOP)/9_final.odb flow/lightship_axi/flat_timing.tcl
+	status=0; for mode in func mbist shift; do \
+	  MODE=$$mode TOP_NETLIST=$(TOP)/9_final.v TOP_SPEF=$(TOP)/9_final.spef SLICE_NETLIST=$(SLICE)/9_final.v \
+	    SLICE_SPEF=$(SLICE_SPEF) $(PNR) flow/lightship_axi/flat_timing.tcl > $(TOP)/flat_$$mode.log 2>&1 \
+	    || { grep -h "^flat" $(TOP)/flat_$$mode.log; tail -3 $(TOP)/flat_$$mode.log; status=1; }; \
+	done; exit $$status

@@ -120,6 +120,36 @@ is an estimate.
      - 3,604
      - d50ba00, the slice 4 layout
      - port_slice_signoff_2
+   * - top 4, routed
+     - detailed route, fill and GDS
+     - 33.5
+     - 0
+     - 6.7
+     - 32 tracks over the adjusted capacity, global route
+     - 0
+     - 8,680
+     - d50ba00, uncommitted top flow and constraints, rtl/common and rtl/top b1cfcfc66c60, slice 4 views
+     - lightship_axi_first_route
+   * - top 5, slice scan pins on their edges
+     - detailed route, fill and GDS
+     - 22.2
+     - 0
+     - 3.9
+     - 1 track over the adjusted capacity, global route
+     - 0
+     - 8,575
+     - as top 4
+     - lightship_axi_first_route
+   * - top 6, slave inputs' least delay -10 ps
+     - detailed route, fill and GDS
+     - 19.7
+     - 0
+     - 5.3
+     - 1 track over the adjusted capacity, global route
+     - 0
+     - 8,765
+     - as top 4
+     - lightship_axi_first_route
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.

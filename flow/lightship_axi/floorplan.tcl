@@ -99,8 +99,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing 1.0 -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -153,14 +153,54 @@ foreach inst $slices {
   }
 }
 
+# SLICE SCAN PINS
+# Each slice's chains start and end at its own die edge, beside its slave
+# port, on the M5 track nearest the slice's scan pin that keeps two tracks
+# from every other pin. On the east edge the west column's chains ran 650 um
+# each way, which no repeated wire crosses in their budget.
+set track [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / double($dbu)}]
+set track_offset 0.012
+set used [dict create north {} south {}]
+foreach bterm [$block getBTerms] {
+  if {![llength [$bterm getBPins]]} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {[$box yMax] >= round($die_height * $dbu)} { dict lappend used north $x }
+  if {[$box yMin] <= 0} { dict lappend used south $x }
+}
+foreach inst $slices {
+  regexp {(\d+)$} [$inst getName] -> index
+  set edge [expr {$index < 4 ? "north" : "south"}]
+  set edge_y [expr {$index < 4 ? $die_height : 0.0}]
+  foreach side {scan_in scan_out} {
+    for {set chain 0} {$chain < 3} {incr chain} {
+      set box [[$inst findITerm "$side\[$chain\]"] getBBox]
+      set want [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set want [expr {$track_offset + round(($want - $track_offset) / $track) * $track}]
+      for {set step 0} {$step < 200} {incr step} {
+        set x [expr {$want + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $track}]
+        set clear 1
+        foreach other [dict get $used $edge] {
+          if {abs($other - $x) < 2 * $track} { set clear 0; break }
+        }
+        if {$clear} break
+      }
+      place_pin -pin_name "$side\[[expr {3 * $index + $chain}]\]" -layer M5 -location [list $x $edge_y] \
+        -force_to_die_boundary
+      dict lappend used $edge $x
+    }
+  }
+}
+
 # EAST EDGE PINS
 # The master port's read side is in the south half and its write side in the
-# north, with the clocks, resets, ring and test pins between them level with
-# the spine.
+# north, with the clocks, resets, ring, test pins and the top's own chains
+# between them level with the spine.
 place_edge_pins east M4 {
   {m_axi_arvalid m_axi_arready m_axi_ar*}
   {m_axi_rvalid m_axi_rready m_axi_rlast m_axi_rresp* m_axi_rid* m_axi_rdata*}
-  {test_mode scan_en mbist_en scan_in* scan_out*}
+  {test_mode scan_en mbist_en scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29]
+   scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29]}
   {clk rst_n}
   {cfg_clk cfg_rst_n cfg_in_* cfg_out_*}
   {m_axi_bvalid m_axi_bready m_axi_b*}

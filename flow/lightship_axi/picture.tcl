@@ -6,7 +6,7 @@ read_lef $::env(SLICE_LEF)
 read_def $::env(PICTURE_DEF)
 
 # Supply wires would hide the cells, so they are left out.
-save_image -width 3600 \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 3600}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
   $::env(PICTURE_PNG)

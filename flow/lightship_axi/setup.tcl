@@ -2,7 +2,7 @@ set design lightship_axi
 set build $::env(BUILD_DIR)
 set netlist $::env(NETLIST)
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/lightship_axi_func.sdc"}]
-set threads 4
+set threads 6
 
 # LIBRARIES
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -32,10 +32,33 @@ set clock_layers M4-M7
 # PLACEMENT
 set place_density 0.60
 set setup_margin 10
+set hold_margin 5
+set port_buffer BUFx2_ASAP7_75t_L
+set case_ports {test_mode scan_en mbist_en}
 
 # SCAN
 # First stages of synchronizers stay plain flops (the wrapper names them meta).
+# The slices take scan_in[23:0], so the top's own chains start at 24.
 set scan_exempt {*meta$*}
+set scan_first_chain 24
+set scan_chain_count 6
+set scan_main_clock clk
+set scan_end_clock cfg_clk
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_strip 2.7
+
+# CLOCK TREE
+set trunk_cell BUFx12f_ASAP7_75t_L
+set trunk_step 60.0
+set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 50
+# Mean arrival at the slice's registers behind its clock pins at SS, measured
+# on the routed slice, for the tap report.
+set slice_clock_insertion {clk 134.4 cfg_clk 53.0}
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # POWER GRID
 set supply_pin_layer M9
@@ -44,7 +67,10 @@ set m5_offset 1.35
 set m6_pitch 8.64
 set m7_pitch 10.8
 set m7_offset 2.7
-set m8_pitch 21.6
+# M8 and M9 straps at the layers' widest, a pair every 10.8 um, for the 2%
+# drop budget with the slices' current on them.
+set top_strap_width 2.0
+set m8_pitch 10.8
 set m8_offset 5.4
-set m9_pitch 21.6
+set m9_pitch 10.8
 set m9_offset 5.4

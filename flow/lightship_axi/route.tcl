@@ -1,0 +1,22 @@
+set ::clock_tree_built 1
+set stage_in 7_global_route
+source flow/lightship_axi/session.tcl
+source flow/lib/save.tcl
+
+# The global route is not kept in the database, so it is made again first;
+# detailed routing starts only from a route without overflow.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/8_route_congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# The routed clock nets moved the arrivals at the W bus register and the R
+# input by up to 45 ps against the global route's estimate, so hold is
+# repaired again on extracted parasitics and the changed nets routed anew.
+repair_routed_timing -hold_margin 2 -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+  -route_args "-output_drc $build/8_route_drc.rpt"
+check_antennas -report_file $build/8_route_antenna.rpt
+
+save_stage 8_route
