@@ -115,6 +115,9 @@ First review
      - Spine planned at about 70 um and sized from the first top global
        route; the top's cell regions get rails and M5 and M6 straps.
      - top global route with overflow and congestion map in the runs
+       (*Top: first placements*, *Top: scan, clock trunks and the first
+       route*); the routed top ended with a 66.96 um spine and no DRC
+       violations
 
 Second review
 -------------
@@ -162,4 +165,6 @@ Second review
      - No change: the sign-off command loads each hardened copy with the
        power of the block's own sign-off run by default. The plan states the
        split and the loading.
-     - open: the top's IR-drop analysis after routing
+     - the top's IR-drop analysis of the routed top, with every slice loaded
+       by its own run's power: VDD reads 3.10% against the 2% budget, so the
+       fix of the grid is open (see the pending list)

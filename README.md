@@ -12,8 +12,10 @@ of the configuration ring and scan chains.
 
 ![routed top](runs/lightship_axi_routed.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: both
-levels are synthesized and placed at full size; nothing is routed yet.
+The design is **not signed off**. The slice `port_slice` passes the
+project's sign-off command (SIGNOFF PASS). The top is routed to GDS with the
+signed-off slice views and meets timing, but misses its share of the static
+IR-drop budget and flat hold across both levels by 2.3 ps.
 
 ## Targets and measured results
 
@@ -27,20 +29,21 @@ command's bench check on the RTL (`make bench`).
 | Write throughput, master port | 17.6 GB/s | 17.602 GB/s | 03d5266, bench `workload` | met |
 | AR / AW latency, no contention | at most 8 cycles | 8 / 8 | 03d5266, bench `latency` | met |
 | R latency, no contention | at most 9 cycles | 9 | 03d5266, bench `latency` | met |
-| Memory BIST, all 32 macros | within 5,000 cycles | 1,289 (RTL) | 03d5266, bench `mbist` | met on RTL; gate level open |
+| Memory BIST, all 32 macros | within 5,000 cycles | 1,289 on RTL; the same run passes on the slice's netlists | d50ba00, port_slice_signoff_2 | met |
 | Slice timing, all modes and corners | 0 ps or more | setup +198.8 ps, hold +1.2 ps | d50ba00, port_slice_signoff_2 | met |
-| Top setup, func, SS, OCV | 0 ps or more | -16.4 ps placed, ideal clocks | 6684ffd, lightship_axi_first_placement | open: not routed |
+| Top timing, all modes and corners | 0 ps or more | slack check 63 of 63 passed; routed WNS +19.7 ps, hold +5.3 ps | fe11693, lightship_axi_first_route | met at the top |
+| Flat timing across both levels | 0 ps or more | shift passes; func and mbist hold -2.3 ps | fe11693, lightship_axi_first_route | open |
 | Slice static IR drop | 1% of the 3% | 0.41% | 68096e9, port_slice_signoff_1 | met |
-| Top static IR drop | 2% of the 3% | not measured | | open |
+| Top static IR drop | 2% of the 3% | VDD 3.10% | fe11693, lightship_axi_first_route | open |
 | SLVT share | at most 28% of cells | 2.0% (slice) | 68096e9, port_slice_signoff_1 | met at the slice |
-| Channels between slices | at most 12 um | 4.32 um | 6684ffd, lightship_axi_first_placement | met |
-| Strip aspect ratio | about 4.5:1 | 680.4 x 151.2 um, 4.50:1 | 6684ffd, lightship_axi_first_placement | met |
+| Channels between slices | at most 12 um | 4.536 um | fe11693, lightship_axi_first_route | met |
+| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | fe11693, lightship_axi_first_route | met |
 | Slice start utilization | 54% | 54.3% at floorplan, 67.2% routed | 68096e9, port_slice_signoff_1 | met |
-| Scan chains | at most 32, within 10% | slice 3 x 1,988; top chains not stitched | 68096e9, port_slice_signoff_1 | open at the top |
+| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,886 to 1,887 (5.1% apart); all flushed in simulation | 62cb91c, scan_shift_1 | met |
 | Slice cells | about 25,000 | 16,241 synthesized, 21,037 routed | 8c38418, first_synthesis | below the estimate |
-| Top cells | about 16,000 | 20,999 synthesized | 8c38418, lightship_axi_first_placement | above the estimate |
+| Top cells | about 16,000 | 21,016 synthesized, 61,922 routed (15,513 hold buffers) | fe11693, lightship_axi_first_route | above the estimate |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | d50ba00, port_slice_signoff_2 | met |
-| Sign-off, top | SIGNOFF PASS | not run | | open |
+| Sign-off, top | SIGNOFF PASS | whole run: TOP_RESULT | fe11693, lightship_axi_first_route | open |
 
 ## Building
 
