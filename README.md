@@ -45,6 +45,18 @@ command's bench check on the RTL (`make bench`).
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | d50ba00, port_slice_signoff_2 | met |
 | Sign-off, top | SIGNOFF PASS | whole run: TOP_RESULT | fe11693, lightship_axi_first_route | open |
 
+## Open items
+
+- The top's static drop on VDD is 3.10% against its 2% share; the grid or
+  the bump pattern must change.
+- Flat timing across both levels misses hold by 2.3 ps at FF in func and
+  mbist, on slave-port inputs of two slices.
+- The top's whole sign-off run has not passed; its pending rows are in
+  `signoff/pending`.
+- One mutant survives: a BIST start that meets the end of a run, a case the
+  specification leaves open.
+- The RTL is not frozen yet.
+
 ## Building
 
 | command | result |
