@@ -1,6 +1,6 @@
 # SIGN-OFF, BENCH AND MODELS
 # The sign-off command judges; these targets only call it and the models.
-.PHONY: bench mutants model early-top-synth ci signoff-slice signoff-top
+.PHONY: bench mutants model early-top-synth ci signoff-slice signoff-top handoff signoff
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
@@ -35,3 +35,15 @@ signoff-slice:
 
 signoff-top:
 	signoff run -j $(SIGNOFF_JOBS) signoff/lightship_axi.toml --out $(SIGNOFF_OUT)/lightship_axi
+
+# HAND-OFF AND SIGN-OFF
+# Every level from the checkout to GDS, the views the top and the SoC need,
+# then the command at both levels and the project's own checks.
+handoff: gds-slice abstract-slice scan-chains-slice gds-top scan-chains-top
+
+signoff: handoff
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) scan-shift
+	$(MAKE) xcheck
+	$(MAKE) flat-timing-top
