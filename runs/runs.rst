@@ -150,6 +150,16 @@ is an estimate.
      - 8,765
      - as top 4
      - lightship_axi_first_route
+   * - top 6, whole sign-off 1
+     - stopped after DRC, no verdict; slack 63 of 63, crossings failed
+     - 19.7
+     - 0
+     - 5.3
+     - as top 6
+     - 0
+     - 8,765
+     - fe11693, the top 6 layout
+     - lightship_axi_signoff_1
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.
