@@ -5,9 +5,9 @@ set ::clock_tree_built [expr {[scan $stage_in %d] >= 6}]
 set routed [expr {[scan $stage_in %d] >= 8}]
 
 # VIEW CONSTRAINTS
-# The mode's SDC with the files it sources, less its driving cells: the top's
-# own netlist drives the slice's pins, and a driving cell on the clock port
-# would be counted into every arc of the model.
+# The mode's SDC with the files it sources, less its driving cells: the level
+# above drives the pins with its own cells, and a driving cell on the clock
+# port would be counted into every arc of the model.
 proc without_drivers {path} {
   set text ""
   set handle [open $path]
@@ -23,11 +23,19 @@ proc without_drivers {path} {
 }
 source flow/$::env(LEVEL)/setup.tcl
 file mkdir $build/abstract
-set handle [open $build/abstract/${design}_view.sdc w]
+set sdc_override $build/abstract/${design}_view_[lindex $corners 0].sdc
+set handle [open $sdc_override w]
 puts -nonewline $handle [without_drivers $sdc]
 close $handle
-set sdc_override $build/abstract/${design}_view.sdc
 source flow/lib/session.tcl
+set corner [lindex $corners 0]
+
+# SLICE VIEWS
+# A top binds its slices' views of the session's corner to the abstract in
+# the database.
+if {[info exists slice_views]} {
+  read_liberty -corner $corner [dict get $slice_views $corner]
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -35,31 +43,39 @@ if {$routed} {
   # The timer takes the extracted wires from the SPEF, which OpenROAD and the
   # router both read.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/abstract/${design}_$::env(CORNERS).spef
-  read_spef $build/abstract/${design}_$::env(CORNERS).spef
+  write_spef $build/abstract/${design}_$corner.spef
+  read_spef $build/abstract/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
 
+# The top's mean arrival depends on the slices' clock pin loads, so its
+# constraints are read again once the views and wires are in.
+if {[info exists slice_views]} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
 # TIMING MODEL
 # One corner is loaded, so the model carries that corner's delays alone.
-set corner [lindex $corners 0]
 write_timing_model -scene $corner -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
 
 # OUTLINE AND PIN ORDER
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
 
-  # The top places its southern copies mirrored about the x axis.
-  set handle [open $build/abstract/$design.lef]
-  set text [read $handle]
-  close $handle
-  if {![regsub {(\n\s*SYMMETRY)[^;]*;} $text "\\1 X ;" text]} {
-    regsub "(\n\\s*SIZE\[^;\]*;)" $text "\\1\n  SYMMETRY X ;" text
+  # The top places the slice's southern copies mirrored about the x axis.
+  if {$design eq "port_slice"} {
+    set handle [open $build/abstract/$design.lef]
+    set text [read $handle]
+    close $handle
+    if {![regsub {(\n\s*SYMMETRY)[^;]*;} $text "\\1 X ;" text]} {
+      regsub "(\n\\s*SIZE\[^;\]*;)" $text "\\1\n  SYMMETRY X ;" text
+    }
+    set handle [open $build/abstract/$design.lef w]
+    puts -nonewline $handle $text
+    close $handle
   }
-  set handle [open $build/abstract/$design.lef w]
-  puts -nonewline $handle $text
-  close $handle
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set die [[ord::get_db_block] getDieArea]
   set order {}

@@ -6,14 +6,17 @@ set threads 6
 
 # LIBRARIES
 set platform $::env(FLOW_HOME)/platforms/asap7
-set corners {SS FF}
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {SS FF}}]
 set vts {LVT SLVT}
 set macros {}
 
 # SLICE ABSTRACT
 set slice_master port_slice
 set slice_lef $::env(SLICE_LEF)
-set slice_views [dict create SS $::env(SLICE_LIB_SS) FF $::env(SLICE_LIB_FF)]
+set slice_views {}
+foreach corner $corners {
+  dict set slice_views $corner $::env(SLICE_LIB_$corner)
+}
 
 # FLOORPLAN
 set strip_aspect 4.5
