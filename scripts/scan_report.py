@@ -10,7 +10,7 @@ BALANCE_LIMIT = 0.10
 
 
 def read_map(path):
-    """Flop count and scan_out parity of every chain in a chain map.
+    """Flop count, scan_out parity, clock runs and lockup latches of every chain in a chain map.
 
     Reads both the traced map (chain, position, kind, ...) and the stitching
     record (chain, index, ...), by the names in their header line."""
@@ -37,7 +37,7 @@ def read_map(path):
             if columns is None:
                 raise ValueError(f"{path}: a row before the header line")
             chain = int(words[0])
-            entry = chains.setdefault(chain, {"flops": 0, "inverted": None, "lockups": 0})
+            entry = chains.setdefault(chain, {"flops": 0, "inverted": None, "lockups": 0, "clocks": [], "latches": []})
             if "kind" in columns:
                 kind = words[columns["kind"]]
             else:
@@ -45,8 +45,14 @@ def read_map(path):
                 kind = position if position in ("out", "lockup") else "flop"
             if kind == "flop":
                 entry["flops"] += 1
+                clock = words[columns["clock"]] if "clock" in columns else "-"
+                if entry["clocks"] and entry["clocks"][-1][0] == clock:
+                    entry["clocks"][-1][1] += 1
+                else:
+                    entry["clocks"].append([clock, 1])
             elif kind == "lockup":
                 entry["lockups"] += 1
+                entry["latches"].append((entry["flops"], words[-1]))
             elif kind == "out":
                 entry["inverted"] = int(words[columns["inverted"]])
             else:
