@@ -10,10 +10,7 @@ set ring [at_mean_arrival cfg_clk]
 set slave_inputs [get_ports s*_axi_* -filter "direction == input"]
 set slave_outputs [get_ports s*_axi_* -filter "direction == output"]
 set_input_delay {*}$core -max 320 $slave_inputs
-# The slice's timing view holds its own tree's latency as a fixed part of each
-# hold check, so the 5% derate on that tree, about 8 ps at FF, is missing at
-# the top. The slave inputs keep 10 ps more, as flat timing showed they need.
-set_input_delay {*}$core -min -10 $slave_inputs
+set_input_delay {*}$core -min 0 $slave_inputs
 set_output_delay {*}$core -max 320 $slave_outputs
 set_output_delay {*}$core -min 0 $slave_outputs
 

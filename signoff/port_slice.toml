@@ -42,13 +42,13 @@ reason = "lockup latch where the chain of slice scan_in[1] passes from clk to cf
 mode = "func"
 workload = "test=workload"
 
-# Slice port budgets, derived in the floorplan note from the top's budgets and
-# one station hop.
+# Slice port budgets, derived in the floorplan note from the top's budgets,
+# one station hop and the top's clock variation.
 [[timing.port]]
 name = "s_axi_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.36]
+input_ns = [-0.04, 0.45]
+output_ns = [-0.04, 0.47]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -56,7 +56,7 @@ load_ff = 5.0
 name = "cfg_*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+output_ns = [-0.04, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -65,7 +65,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "r_in_*"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.2]
+input_ns = [0.01, 0.35]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -73,7 +73,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "b_in_*"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.2]
+input_ns = [0.01, 0.35]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -81,7 +81,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*_credit"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.2]
+input_ns = [0.01, 0.35]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -89,7 +89,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "w_release"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.2]
+input_ns = [0.01, 0.35]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -97,7 +97,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.2]
+input_ns = [0.01, 0.35]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -105,8 +105,50 @@ load_ff = 5.0
 [[timing.port]]
 name = "mbist_*"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.2]
+input_ns = [0.01, 0.35]
 output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ar_req_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.2]
+output_ns = [-0.04, 0.42]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "aw_req_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.2]
+output_ns = [-0.04, 0.42]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# The W bus leaves from the slice's west end, a slice's width from its station.
+[[timing.port]]
+name = "w_out_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.2]
+output_ns = [-0.04, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Chain ends run to the top's east edge.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.2]
+output_ns = [-0.04, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

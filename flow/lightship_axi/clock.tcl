@@ -7,7 +7,7 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # CLOCK WIRES
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 # COLUMNS
 # A column's tap stands on the spine's centre line below its two slices' clock
@@ -39,13 +39,15 @@ foreach column [lsort -integer [dict keys $slice_columns]] {
 dict set tap_x east [expr {($east_column / double($dbu) + $die_east) / 2.0}]
 
 # TRUNKS
-# Each clock runs from its east edge pin to the west along the spine through
-# repeaters, with a tap at every column. A tap buffer drives the column's
-# slice clock pins and the top's own sinks nearest it. The trunk cells are
-# held, and the tree builder grows the trees below the taps and balances them
-# against each other, with the slices' insertion delays counted in: given the
-# tap nets alone, it balanced each tap by itself, left the gated branches
-# apart and spread the top's registers over 450 ps.
+# Each clock reaches its taps through equal paths: a feed from the east edge
+# pin to a root halfway between the outer columns, then a branch to each pair
+# of columns and one to each column's tap. The east end's branch leaves the
+# feed where its way back east is as long as a column's path from there, and
+# repeats the column path's stage lengths. Trunk nets run on M6 and M7 at
+# twice the width and spacing, and repeaters stand at most trunk_step apart
+# (see the floorplan document for the derivation). A tap buffer drives the
+# column's slice clock pins and the top's own sinks nearest it, and the tree
+# builder grows the trees below the taps.
 proc place_cell {inst x y} {
   global dbu
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -53,7 +55,7 @@ proc place_cell {inst x y} {
 }
 
 proc new_buffer {name master input x y} {
-  global block
+  global block trunk_nets
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_out]
@@ -63,9 +65,21 @@ proc new_buffer {name master input x y} {
   return $output
 }
 
+# Repeaters from x_from to x_to, at most trunk_step apart, the last at x_to.
+proc repeat_to {name master input x_from x_to y} {
+  global trunk_step trunk_cells
+  set steps [expr {max(1, int(ceil(abs($x_to - $x_from) / $trunk_step)))}]
+  set feed $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set cell [expr {$step == $steps ? $name : "${name}_$step"}]
+    set feed [new_buffer $cell $master $feed [expr {$x_from + $step * ($x_to - $x_from) / $steps}] $y]
+    lappend trunk_cells $cell
+  }
+  return $feed
+}
+
 proc build_trunk {port y} {
-  global block db tap_x slice_master trunk_cell
-  global trunk_step
+  global block db tap_x slice_master trunk_cell trunk_cells dbu
   set master [$db findMaster $trunk_cell]
   set trunk_cells {}
   set port_net [[$block findBTerm $port] getNet]
@@ -76,7 +90,7 @@ proc build_trunk {port y} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set best ""
     dict for {tap at} $tap_x {
       if {$best eq "" || abs($x - $at) < abs($x - [dict get $tap_x $best])} { set best $tap }
@@ -88,24 +102,48 @@ proc build_trunk {port y} {
     dict lappend sinks $best $iterm
   }
 
-  # Repeaters from east to west, at most trunk_step apart, with a tap beside
-  # every column's.
+  # Branch points along the spine.
+  set pin_x [expr {[[[$block findBTerm $port] getBBox] xMin] / double($dbu)}]
+  set column_0 [dict get $tap_x 0]
+  set column_1 [dict get $tap_x 1]
+  set column_2 [dict get $tap_x 2]
+  set column_3 [dict get $tap_x 3]
+  set east [dict get $tap_x east]
+  set root [expr {($column_0 + $column_3) / 2.0}]
+  set west_pair [expr {($column_0 + $column_1) / 2.0}]
+  set east_pair [expr {($column_2 + $column_3) / 2.0}]
+  set path [expr {($pin_x - $root) + ($root - $west_pair) + ($west_pair - $column_0)}]
+  set branch [expr {($pin_x + $east - $path) / 2.0}]
+  puts [format "clock: %s root %.1f um, pairs %.1f and %.1f um, east branch from %.1f um, path %.1f um" \
+    $port $root $west_pair $east_pair $branch $path]
+
+  # FEED
+  set feed [repeat_to ${port}_feed $master $port_net $pin_x $branch $y]
+
+  # COLUMNS
+  set root_net [repeat_to ${port}_root $master $feed $branch $root $y]
+  set pair_nets [dict create]
+  dict set pair_nets 0 [repeat_to ${port}_pair_west $master $root_net $root $west_pair [expr {$y - 1.08}]]
+  dict set pair_nets 1 [dict get $pair_nets 0]
+  dict set pair_nets 2 [repeat_to ${port}_pair_east $master $root_net $root $east_pair [expr {$y - 1.08}]]
+  dict set pair_nets 3 [dict get $pair_nets 2]
+
+  # EAST END
+  # The same stage lengths as a column's path after the branch. Its cells
+  # drive one branch where the column path's drive two, so they are half the
+  # size.
+  set half [$db findMaster $::trunk_half_cell]
+  set east_net [repeat_to ${port}_east_1 $half $feed $branch [expr {$branch + ($branch - $root)}] [expr {$y + 1.08}]]
+  set east_net [repeat_to ${port}_east_2 $half $east_net [expr {2 * $branch - $root}] \
+    [expr {2 * $branch - $root + ($root - $west_pair)}] [expr {$y + 1.08}]]
+
+  # TAPS
   set taps {}
-  set feed $port_net
-  set previous_x [expr {[[[$block findBTerm $port] getBBox] xMin] / double([$block getDbUnitsPerMicron])}]
-  foreach tap [list east 3 2 1 0] {
-    set x [dict get $tap_x $tap]
-    set steps [expr {int(ceil(($previous_x - $x) / $trunk_step))}]
-    for {set step 1} {$step < $steps} {incr step} {
-      set feed [new_buffer ${port}_trunk_${tap}_$step $master $feed \
-        [expr {$previous_x - $step * ($previous_x - $x) / $steps}] $y]
-      lappend trunk_cells ${port}_trunk_${tap}_$step
-    }
-    set previous_x $x
-    set feed [new_buffer ${port}_trunk_$tap $master $feed $x $y]
-    lappend trunk_cells ${port}_trunk_$tap
+  foreach tap [list 0 1 2 3 east] {
     if {![dict exists $sinks $tap]} continue
-    set tap_net [new_buffer ${port}_tap_$tap $master $feed $x [expr {$y - 1.08}]]
+    set x [dict get $tap_x $tap]
+    set input [expr {$tap eq "east" ? $east_net : [dict get $pair_nets $tap]}]
+    set tap_net [new_buffer ${port}_tap_$tap $master $input $x [expr {$y - 2.16}]]
     foreach iterm [dict get $sinks $tap] {
       $iterm disconnect
       $iterm connect $tap_net
@@ -116,11 +154,16 @@ proc build_trunk {port y} {
   }
   foreach name $trunk_cells {
     set_dont_touch [get_cells $name]
+    set net [[[$block findInst $name] findITerm A] getNet]
+    if {[$net getName] ne [$port_net getName]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
   }
   return $taps
 }
 
 # The ring clock runs 4.32 um north of the core clock, apart from it.
+create_ndr -name clock_trunk -width *2 -spacing *2
 set clock_taps [build_trunk $scan_main_clock $spine_middle]
 set ring_taps [build_trunk $scan_end_clock [expr {$spine_middle + 4.32}]]
 detailed_placement
@@ -128,6 +171,8 @@ detailed_placement
 # TREES
 set tree_args [list -root_buf $trunk_cell -buf_list $clock_cells]
 source $::env(TOOL_HOOKS)/clock_tree.tcl
+source flow/lib/lockup_clock.tcl
+join_lockup_clocks $scan_lockup_cell
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -213,13 +258,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# SLVT is freed for setup alone; hold takes LVT buffers at the fast corner.
+# SLVT is freed for setup alone. Hold waits for the routed clock.
 repair_design
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 

@@ -4,7 +4,7 @@ source flow/lightship_axi/session.tcl
 source flow/lib/save.tcl
 source flow/lib/reports.tcl
 source flow/lightship_axi/spine.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 # GLOBAL ROUTE
 # A quarter of every layer is held back, as the detailed router will not fill
@@ -17,14 +17,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON ROUTED ESTIMATES
-# SLVT for setup alone, LVT buffers for hold.
+# SLVT for setup alone. Hold waits for the routed clock.
 global_route -start_incremental
 repair_design
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

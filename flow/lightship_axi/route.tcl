@@ -15,7 +15,10 @@ detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
 # The routed clock nets moved the arrivals at the W bus register and the R
 # input by up to 45 ps against the global route's estimate, so hold is
 # repaired again on extracted parasitics and the changed nets routed anew.
-set routed_hold_margin 2
+set routed_hold_margin $hold_margin
+# Hold takes the delay cells too, which give the buffers' delay in a third
+# of the cells.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 source $::env(TOOL_HOOKS)/routed_repair.tcl
 check_antennas -report_file $build/8_route_antenna.rpt
 

@@ -30,7 +30,7 @@ set slice_grid_x 0.432
 set row_halo 0.27
 set tap_distance 25
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # PLACEMENT
 set place_density 0.60
@@ -52,13 +52,16 @@ set scan_strip 2.7
 
 # CLOCK TREE
 set trunk_cell BUFx12f_ASAP7_75t_L
-set trunk_step 60.0
+set trunk_half_cell BUFx6f_ASAP7_75t_L
+set trunk_step 170.0
 set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
+# The builder gets 15 ps less, as routing moved the gated branches by up to 13 ps.
+set tree_skew 15
 set clock_max_slew 50
 # Mean arrival at the slice's registers behind its clock pins at SS, measured
 # on the routed slice, for the tap report.
-set slice_clock_insertion {clk 134.4 cfg_clk 53.0}
+set slice_clock_insertion {clk 200.7 cfg_clk 71.8}
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

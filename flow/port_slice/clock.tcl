@@ -29,6 +29,8 @@ puts "clock: [llength $macro_clocks] register file clock pins held out of the tr
 # budgets count from, and the gated branches close to the free ones.
 set tree_args {-root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}}
 source $::env(TOOL_HOOKS)/clock_tree.tcl
+source flow/lib/lockup_clock.tcl
+join_lockup_clocks $scan_lockup_cell
 
 # Each register file gets a buffer of its own beside the nearest leaf buffer
 # that drives clock gates, of the same size and on the same net. Its clock
@@ -101,12 +103,11 @@ report_clock_skew
 report_clock_latency -clock clk
 
 # REPAIR
-# SLVT is freed for setup alone; hold takes LVT buffers at the fast corner.
+# SLVT is freed for setup alone. Hold waits for the routed clock.
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use
 repair_timing -setup -setup_margin 10
 set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

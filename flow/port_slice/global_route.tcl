@@ -15,14 +15,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON ROUTED ESTIMATES
-# The same split as after the tree: SLVT for setup alone, LVT buffers for hold.
+# SLVT for setup alone. Hold waits for the routed clock.
 global_route -start_incremental
 repair_design
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use
 repair_timing -setup -setup_margin 10
 set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -16,6 +16,9 @@ detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
 # slice reads a few ps worse still under flat timing, so hold is repaired on
 # extracted wires with margin.
 set routed_hold_margin 5
+# Hold takes the delay cells too, which give the buffers' delay in a third
+# of the cells.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 source $::env(TOOL_HOOKS)/routed_repair.tcl
 check_antennas -report_file $build/8_route_antenna.rpt
 

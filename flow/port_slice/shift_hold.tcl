@@ -11,6 +11,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # REPAIR ON EXTRACTED WIRES
 set routed_hold_margin 5
+# Hold takes the delay cells too, which give the buffers' delay in a third
+# of the cells.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 source $::env(TOOL_HOOKS)/routed_repair.tcl
 check_antennas -report_file $build/8_shift_antenna.rpt
 
