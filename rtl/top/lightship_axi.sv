@@ -452,6 +452,12 @@ module lightship_axi (
   logic                                     station2_w_valid;
   logic [W_WIDTH-1:0]                       station2_w_data;
 
+  // EAST COLUMN REQUESTS, AR OF SLICES 3 AND 7 THEN AW
+  logic [3:0]                               east_in_valid;
+  logic [3:0][REQUEST_WIDTH-1:0]            east_in_data;
+  logic [3:0]                               east_valid;
+  logic [3:0][REQUEST_WIDTH-1:0]            east_data;
+
   // COLUMN BUSES, COLUMN 3 DRIVEN FROM THE EAST END
   logic [COLUMNS-1:0]                       column_r_valid;
   logic [COLUMNS-1:0][R_WIDTH-1:0]          column_r_data;
@@ -691,8 +697,41 @@ module lightship_axi (
     .mbist_out      (column_mbist[2])
   );
 
+  // EAST COLUMN REQUEST REGISTERS
+  // Column 3 has no station, so its requests are registered here before the queues,
+  // which would otherwise pass them straight into the round robin. The valid bits take
+  // the top's own reset stage.
+  assign east_in_valid = {aw_req_valid[7], aw_req_valid[3], ar_req_valid[7], ar_req_valid[3]};
+  assign east_in_data = {slice_aw_data[7], slice_aw_data[3], slice_ar_data[7], slice_ar_data[3]};
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      east_valid <= '0;
+    end else begin
+      east_valid <= east_in_valid;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_east
+    logic                     data_clk;
+    logic [REQUEST_WIDTH-1:0] data;
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (east_in_valid[i]),
+      .test_mode (test_mode),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= east_in_data[i];
+    end
+
+    assign east_data[i] = data;
+  end
+
   // AR ARBITER
-  // Inputs by port, 7 down to 0: column 3 comes straight from its slices, the other
+  // Inputs by port, 7 down to 0: column 3 comes from its request registers, the other
   // columns from the slots of station 2.
   request_arbiter #(
     .PORTS (PORTS),
@@ -701,8 +740,8 @@ module lightship_axi (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
-    .in_valid     ({ar_req_valid[7], station2_ar_valid[5], station2_ar_valid[3], station2_ar_valid[1], ar_req_valid[3], station2_ar_valid[4], station2_ar_valid[2], station2_ar_valid[0]}),
-    .in_data      ({slice_ar_data[7], station2_ar_data[5], station2_ar_data[3], station2_ar_data[1], slice_ar_data[3], station2_ar_data[4], station2_ar_data[2], station2_ar_data[0]}),
+    .in_valid     ({east_valid[1], station2_ar_valid[5], station2_ar_valid[3], station2_ar_valid[1], east_valid[0], station2_ar_valid[4], station2_ar_valid[2], station2_ar_valid[0]}),
+    .in_data      ({east_data[1], station2_ar_data[5], station2_ar_data[3], station2_ar_data[1], east_data[0], station2_ar_data[4], station2_ar_data[2], station2_ar_data[0]}),
     .room         (1'b1),
     .out_ready    (m_axi_arready),
     .out_valid    (m_axi_arvalid),
@@ -725,8 +764,8 @@ module lightship_axi (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
-    .in_valid     ({aw_req_valid[7], station2_aw_valid[5], station2_aw_valid[3], station2_aw_valid[1], aw_req_valid[3], station2_aw_valid[4], station2_aw_valid[2], station2_aw_valid[0]}),
-    .in_data      ({slice_aw_data[7], station2_aw_data[5], station2_aw_data[3], station2_aw_data[1], slice_aw_data[3], station2_aw_data[4], station2_aw_data[2], station2_aw_data[0]}),
+    .in_valid     ({east_valid[3], station2_aw_valid[5], station2_aw_valid[3], station2_aw_valid[1], east_valid[2], station2_aw_valid[4], station2_aw_valid[2], station2_aw_valid[0]}),
+    .in_data      ({east_data[3], station2_aw_data[5], station2_aw_data[3], station2_aw_data[1], east_data[2], station2_aw_data[4], station2_aw_data[2], station2_aw_data[0]}),
     .room         (w_order_room),
     .out_ready    (m_axi_awready),
     .out_valid    (m_axi_awvalid),
