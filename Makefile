@@ -183,3 +183,7 @@ include flow/checks.mk
 include tools/xcheck.mk
 include project.mk
 include tools/scan.mk
+include tools/bist.mk
+include tools/sva.mk
+include flow/handoff.mk
+include doc/docs.mk

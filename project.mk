@@ -29,6 +29,10 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) ABSTRACT_STAGE=5_detail early-top-synth
 	$(MAKE) xcheck
+	$(MAKE) sva
+	$(MAKE) sva-bad
+	$(MAKE) pin-order-bad
+	$(MAKE) check-handoff-sdc-bad
 
 # SIGNOFF_ARGS passes options such as --record to the whole runs.
 signoff-slice:
@@ -41,10 +45,10 @@ signoff-top:
 # Every level from the checkout to GDS, the views the top and the SoC need,
 # then the command at both levels and the project's own checks. Each step
 # runs even if one before it failed, and the target fails if any did.
-handoff: gds-slice abstract-slice scan-chains-slice gds-top scan-chains-top
+handoff: gds-slice abstract-slice scan-chains-slice gds-top scan-chains-top handoff-views
 
 signoff: handoff
 	status=0; \
-	for target in signoff-slice signoff-top scan-shift xcheck flat-timing-top final-checks; do \
+	for target in signoff-slice signoff-top scan-shift bist-gate bist-gate-bad xcheck flat-timing-top final-checks; do \
 	  $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
