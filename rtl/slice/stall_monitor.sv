@@ -102,7 +102,7 @@ module stall_monitor (
   // Only the head burst counts stalls, from the cycle after its AW (it
   // enters the queue then) to its WLAST. Each burst is flagged at most once.
   assign stall = monitor_enable && head_valid && !w_valid;
-  assign exceeded = stall && !head_flagged && (stall_cycles == stall_limit);
+  assign exceeded = stall && !head_flagged && (stall_cycles >= stall_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
