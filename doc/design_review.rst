@@ -169,3 +169,40 @@ Second review
        by its own run's power: VDD read 3.10% against the 2% budget on the
        first grid, and 1.48% once M7 carried a pair every 2.7 um
        (*lightship-axi floorplan*, Top power grid)
+
+After the RTL freeze
+--------------------
+
+Findings from the sign-off reports after the RTL freeze are kept in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - ``ar_req_valid`` and ``aw_req_valid`` of slices 3 and 7 have no
+       station. They reach the east end's request queues, where a request
+       arriving at an empty queue passes straight into the round robin, and
+       run through about ten gates to the arbiter's priority register. The
+       slice's output budget for these pins is 200 ps, and the routed top
+       spends about 700 ps, so output setup at ``u_slice3`` is -507.5 ps
+       (func, SS, ``make final-checks`` on a6b4e23). One abstract serves all
+       eight copies.
+     - medium
+     - The eastern column's AR and AW requests are registered at the east
+       end before the queues, valid and data, the data behind a clock gate
+       enabled by valid as in a station. The column's AR and AW latency goes
+       from 5 to 6 cycles.
+     - the sign-off bench on f6e704a (the commands of ``make bench``)
+       passes every run, with AR and AW at 8 cycles at worst and 17.602 GB/s
+       each way in ``workload``; the four-state reset check (``make
+       xcheck``) passes 82 of 82. In the synthesized top these pins reach
+       only the new registers, the valid bits through their reset gate, and
+       the clock gates. The budget itself waits for a new top layout and
+       ``make final-checks``.

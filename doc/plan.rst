@@ -19,7 +19,8 @@ and is split by the burst equalizer into subbursts of at most four beats that
 never cross a 64-byte line. Subbursts leave the slice on the spine side as
 credit-based requests. In the top they pass up to three spine stations to the
 east end, where one round-robin arbiter per direction grants one request a
-cycle to the master port.
+cycle to the master port. The eastern column has no station, so its requests
+pass a register of their own at the east end before the arbiters.
 
 Write data waits in the slice's 64-beat write buffer. A write subburst is
 offered only once all its beats are buffered, so a slow master never holds
@@ -72,6 +73,9 @@ Units
    * - top
      - spine stations
      - one register stage at each of the three column boundaries
+   * - top
+     - east request registers
+     - one register stage on the AR and AW requests of the eastern column
    * - top
      - request queues and arbiters
      - three entries per port and direction, round robin for AR and AW
@@ -169,6 +173,10 @@ subburst in the cycle after acceptance, and a station can be removed but
 never added. For AW the count starts when both the AW and the last W beat of
 its first subburst have been accepted.
 
+Each column nearer the east end skips one station and saves a cycle, so
+columns 1 and 2 take 7 and 6 cycles. The eastern column would take 5, and its
+request register makes it 6.
+
 Slice area
 ~~~~~~~~~~
 
@@ -215,8 +223,10 @@ Every slice port except the straps and the static test pins is registered
 inside the slice, so its budgets are the same in both orientations. On the
 slave side the top's 320 ps at the die pin are followed by the edge buffer
 and a few microns of wire. On the spine side the other end is a station
-register or the east end at most one hop away. The budgets in the slice's own
-constraints are derived in *lightship-axi floorplan*, section Slice port budgets.
+register or the east end at most one hop away, and the eastern column's AR
+and AW requests end in their own register there. The budgets in the slice's
+own constraints are derived in *lightship-axi floorplan*, section Slice port
+budgets.
 
 Clocking
 --------
@@ -309,9 +319,37 @@ cover and what they found are described in *lightship-axi protocol model*.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6d15d1a: the files under ``rtl/`` and the
-register file and clock gate models under ``models/`` as they stand there.
-The whole sign-off runs of both levels and flat timing in all three modes
-were made on this RTL. From here on, an RTL change needs a reason from a
-sign-off report, a review finding or a failing test, named in its commit and
-in a run record.
+The RTL was first frozen at commit 6d15d1a: the files under ``rtl/`` and
+the register file and clock gate models under ``models/`` as they stand
+there. The whole sign-off runs of both levels and flat timing in all three
+modes were made on this RTL. From there on, an RTL change needs a reason from
+a sign-off report, a review finding or a failing test, named in its commit
+and in a run record.
+
+One change has been made since, and the RTL is now frozen at commit f6e704a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The AR and AW requests of slices 3 and 7 are registered at the east
+       end before the request queues, valid and data, the data behind a clock
+       gate enabled by valid as in a station (*lightship-axi design
+       review*, DR-16).
+     - The final checks on the routed top (``make final-checks`` on
+       a6b4e23, *Top: denser grid, station fences, views with wires, whole
+       sign-off*) found ``ar_req_valid`` of ``u_slice3`` at output setup
+       -507.5 ps against the slice's 200 ps budget. The eastern column had no
+       station, and a request arriving at an empty queue passes straight into
+       the round robin, so the top spent about 700 ps behind that pin. One
+       abstract serves all eight copies, so the budget must hold at the
+       worst of them.
+
+The register adds a cycle to the eastern column's requests and none to its
+credits. The column's credit loop grows from four cycles to five, which its
+three credits still cover for 4-beat subbursts, and a request in the
+register holds its credit as one in a station does, so the three-entry
+queues still cannot overflow. The valid bits take the top logic's own reset
+stage, the fifth after the synchronizer, so the core domain still enters and
+leaves reset in one cycle.
