@@ -206,3 +206,14 @@ form.
        only the new registers, the valid bits through their reset gate, and
        the clock gates. The budget itself waits for a new top layout and
        ``make final-checks``.
+   * - DR-17
+     - STALL_LIMIT is lowered to 1 while a burst has already stalled three
+       cycles under a limit of 5. The stall monitor compared the burst's stall
+       count for equality with the limit, so the count never equals it again
+       and the burst is never flagged, though its stall cycles exceed the
+       limit (``make sva-limit``, the protocol checkers' directed case).
+     - low
+     - The monitor flags a burst once its count is at or above the limit,
+       still once a burst (615c0ba).
+     - ``make sva-limit`` passes on 615c0ba; the sign-off bench passes every
+       run at both levels and every checker run of ``make sva`` passes.

@@ -326,7 +326,7 @@ modes were made on this RTL. From there on, an RTL change needs a reason from
 a sign-off report, a review finding or a failing test, named in its commit
 and in a run record.
 
-One change has been made since, and the RTL is now frozen at commit f6e704a.
+Two changes have been made since, and the RTL is now frozen at commit 615c0ba.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +345,14 @@ One change has been made since, and the RTL is now frozen at commit f6e704a.
        the round robin, so the top spent about 700 ps behind that pin. One
        abstract serves all eight copies, so the budget must hold at the
        worst of them.
+   * - The stall monitor flags a burst once its stall count is at or above
+       STALL_LIMIT, and no longer only when the count equals it (commit
+       615c0ba, *lightship-axi design review*, DR-17).
+     - A protocol checker's directed case (``make sva-limit``) lowered
+       STALL_LIMIT below a burst's stall count in mid-burst; the monitor
+       never flagged the burst, where *lightship-axi interface* flags every
+       burst whose stall cycles exceed the limit. The burst's flagged bit
+       still keeps it to one flag.
 
 The register adds a cycle to the eastern column's requests and none to its
 credits. The column's credit loop grows from four cycles to five, which its
