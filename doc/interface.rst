@@ -427,6 +427,40 @@ slice's BIST_STATUS shows done and fail for its four macros; fail is sticky
 until the next start. The top's done is set when the last operation has been
 issued, and each slice's done bits follow a few cycles later, so the result
 is final once every slice shows done. A start with ``mbist_en`` low, or
-during a run, is ignored. After a BIST
-run the buffers hold test patterns, and a core reset is needed before
-functional traffic.
+during a run as defined below, is ignored. After a BIST run the buffers hold
+test patterns, and a core reset is needed before functional traffic.
+
+A start crosses from the ring to the core as a four-phase handshake. The top
+node passes it on at the first ``cfg_clk`` edge after the one that samples
+the frame's last byte at ``cfg_in``, and it arrives at the BIST controller in
+the ``clk`` cycle that ends at the 4th rising edge of ``clk`` after that
+``cfg_clk`` edge. One cycle more can pass where a ``clk`` edge falls within
+the synchronizer's setup time of the ``cfg_clk`` edge. A start written while
+an earlier one is still crossing is held and passed on once the earlier
+handshake is complete, so it arrives after the earlier start and within 20
+``cfg_clk`` cycles of its own frame. Further starts written while one is
+held are merged with it.
+
+BIST_CYCLES counts the cycles of a run from the one in which its start
+arrived to its last cycle, both included. The controller's busy is high from
+the cycle after the start up to and including the last cycle, at whose end
+busy falls and done is set. A start that arrives in a cycle with busy high
+is during the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start arrives in
+     - Result
+   * - the last cycle of a run, or an earlier cycle of it
+     - ignored, and the run ends as it would have
+   * - the first cycle with done high
+     - a new run: done is cleared and busy set at the end of that cycle, and
+       BIST_CYCLES counts the new run
+   * - the cycle after that, or later
+     - a new run in the same way
+
+A start in the first cycle with done high leaves done high for that one
+cycle, so BIST_STATUS may never show the earlier run as done. If the first
+of two starts written back to back arrives in the last cycle of a run, it is
+ignored and the held second start begins a new run.

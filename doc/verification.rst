@@ -16,8 +16,8 @@ returns the master-side subbursts (address, length, size, type, lock and ID),
 the beat addresses of every burst type, the byte lanes of each beat and the
 merged B response. It also holds a model of the ring-side registers and of
 the byte stream through the ring, a model of the write-stall monitor driven
-by the sampled AW and W channels, and the rule by which regulated handshakes
-must group.
+by the sampled AW and W channels, the rule by which regulated handshakes
+must group, and the rule by which a BIST start begins a run or is ignored.
 
 The bench checks the following in every run:
 
@@ -64,8 +64,9 @@ Runs
 ----
 
 Each run is selected by ``+test`` and runs in the Verilator build from the
-project root with ``+period_ns`` appended. Together the runs take about 12 s
-on the current RTL.
+project root with ``+period_ns`` appended. Together the runs take about 18 s
+(the sum of their own times in the sign-off command's bench check, run four
+at a time on 99b22a2 with the start checks of *Mutants* added).
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +95,13 @@ on the current RTL.
      - With ``mbist_en`` high, start through the ring, poll done and busy,
        read BIST_CYCLES and every slice's BIST_STATUS (all done, none failed).
        A second run with another start 600 cycles into it, which must be
-       ignored: one run, the same BIST_CYCLES, busy low after done. Then a
-       ring reset while the core is held in reset, after which the top's
-       BIST_STATUS and BIST_CYCLES and every slice's BIST_STATUS read 0.
-       Then the core reset ends, functional traffic, and a start with
-       ``mbist_en`` low that must be ignored. Fails above 5,000 cycles.
+       ignored: one run, the same BIST_CYCLES, busy low after done. Then
+       starts that meet the end of a run, with ``cfg_clk`` locked to ``clk``
+       (see *Mutants*). Then a ring reset while the core is held in reset,
+       after which the top's BIST_STATUS and BIST_CYCLES and every slice's
+       BIST_STATUS read 0. Then the core reset ends, functional traffic, and
+       a start with ``mbist_en`` low that must be ignored. Fails above 5,000
+       cycles.
      - ``mbist_cycles``
      -
    * - ``regulation``
@@ -249,6 +252,321 @@ of the write table were run outside the bench. Without the same-cycle bypass,
 the two writes of the middle step failed and no other write of the run did. With only the own B carried on from a freed entry, the first two
 response sets of counterexample 1 failed, as did random bursts.
 
+Protocol checkers
+-----------------
+
+The protocol assertions of the slave port and the write-stall monitor are
+also written as sequences, in two checker modules under ``tb/sva/``:
+``slave_interface_checker`` and ``stall_monitor_checker``.
+``tb/sva/checker_binds.sv`` binds them into every instance of
+``slave_interface`` and ``stall_monitor``, so a run of the top has sixteen
+checkers, two in each slice. The Verilator build of the bench does not read
+them: Verilator 5.046 rejects their goto repetition, delay ranges,
+``throughout`` and local variables. The RTL keeps its own one-cycle
+assertions for that build.
+
+Every attempt ends in a pass or a fail. A property either waits for a named
+event by goto repetition (a handshake, the last beat of a burst, the AW of a
+burst) or has a bounded range whose limit is taken from *lightship-axi
+interface*. No antecedent has a range, so no attempt forks into threads that
+must all be tested (reply on the multithreaded antecedent, "Raw range, no
+single match"). An attempt whose event never comes would be left waiting
+without a report when the run ends, so each checker ends with ``a_closed``.
+It fails a run that ends out of reset with a VALID still high, a W burst
+without its AW, an AW without its W data or an AR without its last R beat.
+
+The checkers number the bursts from the last core reset on. W bursts pair with
+AW requests in their order, and R beats with AR requests in their order within
+one ID. The stall monitor sees the port's handshakes one cycle late, and its
+current burst is the oldest whose AW has been accepted and whose WLAST has
+not. A master may drop VALID before its handshake only when it is reset at
+the pin. Its VALID is low from the first edge after the pin falls at the
+earliest, and the core domain samples its reset by the 6th edge, which gives
+the bound of 5 cycles in ``a_*_kept``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - Assertion
+     - Sequence
+     - What it checks
+     - Reference
+   * - ``a_aw_held``, ``a_w_held``, ``a_ar_held``
+     - ``(VALID && !READY, held = payload) |=> (!VALID || payload == held)
+       throughout (READY || !VALID)[->1]``
+     - the request's payload stays as it was until the handshake
+     - *Basic Assertions Examples Part-2*, "[->m]: goto (non-consecutive)
+       repetition"
+   * - ``a_aw_kept``, ``a_w_kept``, ``a_ar_kept``
+     - ``VALID && !READY ##1 !VALID |-> ##[0:5] core reset``, never disabled
+     - VALID falls before its handshake only ahead of a core reset
+     - *The way how threading works in assertions*, answer to question 4, on
+       ranges in the consequent; Part-2, "disable iff: pause a property
+       during reset"
+   * - ``a_r_held``, ``a_b_held``
+     - ``(VALID && !READY, held = payload) |=> (VALID && payload == held)
+       throughout READY[->1]``
+     - RVALID and BVALID stay high with their payload until RREADY and
+       BREADY
+     - Part-2, "[->m]: goto (non-consecutive) repetition"
+   * - ``a_wlast``
+     - ``(AW handshake, burst, last = AWLEN) |-> (W beat of the burst with
+       WLAST or at index AWLEN)[->1] ##0 (WLAST && index == AWLEN)``
+     - WLAST on beat AWLEN + 1 and on no earlier beat, for a burst whose AW
+       comes before or with its last beat
+     - *The way how threading works in assertions*, questions 3 and 4
+   * - ``a_awlen``
+     - ``(WLAST handshake before its AW, burst, last = index) |=> (AW of the
+       burst)[->1] ##0 (AWLEN == last)``
+     - a W burst sent ahead of its AW has AWLEN + 1 beats
+     - the same
+   * - ``a_rlast``
+     - ``(AR handshake, id, burst, last = ARLEN) |-> (R beat of the burst
+       with RLAST or at index ARLEN)[->1] ##0 (RLAST && index == ARLEN)``
+     - RLAST only on the last beat of the original burst, per ID
+     - the same
+   * - ``a_refresh``
+     - ``rise of the core reset, mbist_en low |-> (no READY)[*1:400] ##1
+       WREADY``
+     - every READY low from the release until the refresh ends, within 400
+       cycles
+     - Part-2, "[\*m]: consecutive repetition"
+   * - ``a_stall_flag``
+     - per tracked burst: ``((count steady) throughout (stall of the burst or
+       its end)[->1] ##0 stalls < STALL_LIMIT, stalls++)[*0:$] ##1 the same
+       step ##0 (end or (stall ##1 flagged ##1 (count steady) throughout
+       end[->1]))``
+     - the stall cycle after STALL_LIMIT others sets the flag and the ID and
+       adds one to the count in the next cycle, and the count does not move
+       at any other time while the burst is current
+     - Part-2, "[->m]: goto (non-consecutive) repetition"; *The way how
+       threading works in assertions*, questions 3 and 4
+   * - ``a_stall_idle``
+     - ``no burst outstanding |=> count does not rise``
+     - no count without a burst
+     - Part-2, "disable iff: pause a property during reset"
+   * - ``a_stall_clear``
+     - ``clear |=> STALL_STATUS empty, or flag with a count of 1``
+     - a clear empties STALL_STATUS unless a burst passes its limit in the
+       same cycle
+     - the same
+   * - ``a_closed`` (both checkers)
+     - immediate assertion at the end of the run
+     - no attempt left waiting in a run that ends out of reset
+     -
+
+A burst is tracked by ``a_stall_flag`` when fewer than eight bursts are
+outstanding at its AW and its WLAST has not come before or with its AW.
+Where a clear meets the stall that passes the limit, the check takes either
+outcome, since the specification gives neither.
+
+``make sva`` runs the twelve runs of the bench, as the design description
+lists them, in the simulator with both checkers bound. A run passes when the
+simulator exits 0, the bench prints its pass line and all sixteen checkers
+have reported. The passes below count only attempts that reached their end
+(vacuous passes are off). A held check starts an attempt in every cycle in
+which VALID waits.
+
+.. list-table:: ``make sva`` on 99b22a2 with the checkers added, seed 1
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time (s)
+     - Held
+     - Kept
+     - Bursts
+     - Refresh
+     - Stall flag
+     - Count steps
+   * - ``workload``
+     - pass
+     - 2.6
+     - 76,604
+     - 0
+     - 1,946
+     - 8
+     - 52
+     - 0
+   * - ``latency``
+     - pass
+     - 0.5
+     - 226
+     - 0
+     - 56
+     - 8
+     - 24
+     - 0
+   * - ``mbist``
+     - pass
+     - 1.3
+     - 5,631
+     - 0
+     - 112
+     - 8
+     - 54
+     - 0
+   * - ``regulation``
+     - pass
+     - 2.9
+     - 8,087
+     - 0
+     - 1,456
+     - 16
+     - 1,152
+     - 843
+   * - ``ring``
+     - pass
+     - 2.4
+     - 0
+     - 0
+     - 0
+     - 8
+     - 0
+     - 0
+   * - ``bursts``
+     - pass
+     - 1.9
+     - 26,493
+     - 0
+     - 475
+     - 8
+     - 112
+     - 0
+   * - ``stalls``
+     - pass
+     - 1.4
+     - 22,615
+     - 0
+     - 490
+     - 8
+     - 90
+     - 0
+   * - ``resets``
+     - pass
+     - 0.9
+     - 29,958
+     - 27
+     - 690
+     - 40
+     - 243
+     - 0
+   * - ``reset_sweep``
+     - pass
+     - 2.2
+     - 21,477
+     - 0
+     - 670
+     - 168
+     - 30
+     - 0
+   * - ``roundtrip``
+     - pass
+     - 0.5
+     - 1,151
+     - 0
+     - 400
+     - 8
+     - 200
+     - 0
+   * - ``singlebeat``
+     - pass
+     - 0.7
+     - 7,064
+     - 0
+     - 2,400
+     - 8
+     - 0
+     - 0
+   * - ``stalls`` seed 2
+     - pass
+     - 0.9
+     - 22,343
+     - 0
+     - 490
+     - 8
+     - 109
+     - 0
+
+Held adds the five held checks, kept the three kept checks and bursts
+``a_wlast``, ``a_awlen`` and ``a_rlast``, over all eight ports. Count steps
+are the rises of STALL_STATUS.count seen by the monitors' checkers, all at
+ports 0 and 5. The whole target took 19 s at four threads, compile included.
+
+``make sva-bad`` drives both checkers directly from a small harness
+(``tests/cases/sva/sva_bad_tb.sv``) that keeps every rule in its clean case
+and breaks one in each other case. A case passes only when the harness
+reaches its end and exactly the expected assertion has failed, and the clean
+case must end with none. All 20 cases pass, in about 1 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Violation
+     - Fails
+   * - ``clean``
+     - none; it includes an AWVALID dropped 5 cycles ahead of a core reset
+     - nothing
+   * - ``refresh``
+     - READY held low 410 cycles after the release
+     - ``a_refresh``
+   * - ``aw_held``, ``w_held``, ``ar_held``
+     - AWADDR, WDATA or ARADDR changed while VALID waits
+     - the matching ``a_*_held``
+   * - ``aw_kept``, ``w_kept``, ``ar_kept``
+     - VALID dropped for 10 cycles with no reset
+     - the matching ``a_*_kept``
+   * - ``reset_late``
+     - AWVALID dropped 6 cycles before the core reset
+     - ``a_aw_kept``
+   * - ``r_held``, ``b_held``
+     - RDATA or BRESP changed while VALID waits
+     - ``a_r_held``, ``a_b_held``
+   * - ``wlast``
+     - no WLAST on beat 4 of a 4-beat burst
+     - ``a_wlast``
+   * - ``awlen``
+     - a 2-beat W burst ahead of an AW with AWLEN 2
+     - ``a_awlen``
+   * - ``rlast``
+     - no RLAST on the last beat
+     - ``a_rlast``
+   * - ``open``
+     - an AW whose W data never comes
+     - ``a_closed`` of the port
+   * - ``stall_early``, ``stall_late``
+     - flag one cycle before or after the stall that passes a limit of 2
+     - ``a_stall_flag``
+   * - ``stall_idle``
+     - count rises with no burst
+     - ``a_stall_idle``
+   * - ``stall_clear``
+     - count kept after a clear
+     - ``a_stall_clear``
+   * - ``monitor_open``
+     - a monitored AW whose WLAST never comes
+     - ``a_closed`` of the monitor
+
+The checkers do not cover the following:
+
+* A VALID dropped at a reset was seen on AW and AR in the ``resets`` run, but
+  never on W, so ``a_w_kept`` has passed only in the harness.
+* The flag branch of ``a_stall_flag`` runs only in ``regulation``. Bursts
+  accepted with eight or more outstanding, and bursts whose W data ended
+  before or with their AW, are not checked by it.
+* STALL_LIMIT lowered under a burst that already has more stall cycles than
+  the new limit: the checker expects the flag at the burst's next stall
+  cycle, but the RTL compares the cycle count for equality and never flags
+  that burst. ``make sva-limit`` runs the monitor alone with its checker
+  (limit 5, three stall cycles, limit 1, four more) and fails on the current
+  RTL: ``a_stall_flag`` fires and STALL_STATUS stays 0. It is kept out of
+  CI as a listed miss. No bench run failed on it, and the difference
+  between the RTL and the specification is left open.
+* BRESP, B ordering and the pairing of a B with its burst are left to the
+  bench's reference model.
+
 Scan shift
 ----------
 
@@ -325,6 +643,104 @@ The shift test does not check:
   which are not scanned;
 * the top's clock tree, which its current netlist does not have yet.
 
+Memory BIST on the netlists
+---------------------------
+
+``make bist-gate`` runs the memory BIST on the routed top netlist with each
+of its eight slices as the routed slice netlist, with the register file and
+clock gate models and the cells of *Scan shift*, and without delays. The
+testbench (``tests/bist/bist_gate_tb.sv``) drives the top's pins alone:
+``clk`` at 0.909 ns, ``cfg_clk`` at 5 ns, ``mbist_en`` high, ``test_mode``
+and ``scan_en`` low, and every AXI port idle. Both resets fall at time 0 and
+are held for their minimum of four cycles of their own clock. The run starts
+400 core cycles after the core leaves reset, when the refresh is done.
+
+Everything else goes through the ring:
+
+* NODE_INFO and the BIST status of all nine nodes, which must read the node
+  number and 0
+* a write of 1 to BIST_CONTROL
+* the top's BIST_STATUS, polled until done is set and busy is low (busy must
+  have been seen high)
+* the BIST_STATUS of all eight slices, read in back-to-back frames until
+  each shows its four done bits
+* BIST_CYCLES
+
+The run prints a table of the 32 macros (slice, macro, done, fail, status)
+and fails unless every macro is done without a fail, BIST_CYCLES is between
+1 and 5,000, and the count at the pins is at most 5,000 and not below
+BIST_CYCLES. That count runs from the core cycle in which the ring takes the
+last byte of the start frame to the one in which the poll that found every
+slice done leaves the ring, so it bounds the run from above. Every frame must
+also come back with its own command and address, and ``cfg_out_valid`` must
+never be unknown once the ring is out of reset.
+
+``make bist-gate-bad`` runs the same testbench with a copy of the register
+file model (``tests/cases/bist/``) in which one cell of the macro named by a
+plusarg always reads a given value. The target passes only when that macro
+fails, the other 31 pass and the run itself ends normally.
+
+.. list-table:: Runs on the netlists of 99b22a2's build (``port_slice`` md5 634c500a, ``lightship_axi`` md5 b1dc548b)
+   :header-rows: 1
+
+   * - Target
+     - Register file model
+     - Result
+   * - ``bist-gate``
+     - ``models/``
+     - 32 of 32 macros pass, BIST_CYCLES 1,289, 1,697 core cycles at the
+       pins
+   * - ``bist-gate-bad``
+     - bit 37 of word 21 reads 1 in slice 5, macro 2
+     - slice 5, macro 2 done with fail, the other 31 pass, BIST_CYCLES 1,289
+       and 1,697 core cycles at the pins
+
+Each target took 18 to 32 s at four threads, compilation included, and
+about 3 GB. BIST_CYCLES
+equals the figure of the RTL bench. With the stuck cell moved to bit 0 of
+word 40, reading 0, in slice 0, macro 0, that macro alone failed, and a
+limit lowered to 1,000 cycles failed the run on both counts.
+
+The netlists start from X, and the testbench counts the unknown flops,
+latches and clock gate latches just before the start and after the result
+has been read. The groups are written to ``census.txt`` in the run's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Moment
+     - Unknown of 60,403
+     - Largest groups
+   * - start
+     - 50,947 in 133 groups
+     - write buffer strobes, read buffer sideband and output stage, W skid
+       buffers, table links and IDs, queue and station payloads
+   * - done
+     - 48,610 in 120 groups
+     - the same, less the collars' read data registers and the ring stages'
+       frame fields
+
+Every unknown group is a register that the RTL does not reset, or one of the
+scan chains' lockup latches. Every clock gate latch and the whole BIST path
+but the read data registers is known at the start: the controller, the
+command bus, and each collar's command, expected data and result flops.
+Three parts of the state are sensitive to X:
+
+* The macro enables are unknown until the core reset reaches the collars at
+  the 7th ``clk`` edge, so the model makes every word unknown in that
+  window. March C- writes every word before it reads one, so the result
+  does not depend on it. With every register started at 0 instead, the
+  table and both counts were the same, but the model's check on a read and
+  a write of one address fired in all 32 macros at the first ``clk`` edge.
+* The collars' read data registers stay unknown until the first read. They
+  are compared only when the reset read pipeline marks a read.
+* The ring stages' frame fields (command, address and data) have no reset
+  and are unknown until the first frame passes. The byte counter is reset,
+  so the first frame is still read correctly.
+
+The run does not check timing, since the cells have no delays, and the count
+at the pins includes the ring's latency and the polling.
+
 Mutants
 -------
 
@@ -359,8 +775,9 @@ number, then repeated the whole mutation check with the new bench.
      - caught, BIST_STATUS 0001 and BIST_CYCLES 0509 where 0 is expected
    * - ``ring_top_node.sv:83``: start_pending cleared only on the return of
        the acknowledge
-     - ``mbist``: a start 600 cycles into a run, one run only
-     - not caught (below)
+     - ``mbist``: two starts back to back, the first in the last cycle of a
+       run (below)
+     - caught, BIST_STATUS 0001 where 0002 is expected
    * - ``write_table.sv:171``, slice 7, entry 10: the final flag is never set
      - ``stalls``: BREADY low for 200 cycles on port 7 as well, with 40
        writes queued
@@ -401,17 +818,59 @@ transfers* gives 8. Both tests are written so that they pass with either
 size. The difference between the RTL and the specification is left open.
 
 The start_pending mutant drops a start that is written while an earlier
-start is still crossing to the core, where the RTL sends it after the
-earlier one. If the earlier start began a run, the later one is a start
-during that run and both designs ignore it. A difference shows only when the
-earlier start is ignored because a run is just ending and the later one is
-written after the end, within the few ``cfg_clk`` cycles of the crossing.
-*Memory BIST* gives neither the delay from the frame to the core nor the
-moment from which a start counts as during a run, so the bench cannot tell
-which outcome is right in that window. Two starts written back to back are
-not tested for the same reason, and the mutant stays a survivor.
+start is still crossing to the core, where the RTL holds it and sends it
+after the earlier one. If the earlier start begins a run, the later one
+arrives during that run and both designs ignore it. A difference shows only
+when the earlier start is ignored because it arrives at the very end of a run
+and the later one arrives after the end. *Memory BIST* now states what the
+RTL does there: the delay from the frame to the controller, the held start,
+and the cycles that count as during a run. A start in the last cycle of a
+run is ignored, and a start in the first cycle with done high, or any later
+cycle, begins a new run.
 
-The whole mutation check, repeated with the new bench, drew the same 50
+The check runs in ``mbist`` after the start in the middle of a run. For it
+the bench locks ``cfg_clk`` to ``clk``: each rising edge comes a quarter of a
+``clk`` period after a ``clk`` edge, and the period is six ``clk`` cycles
+(5.45 ns). Every start then takes the same number of cycles from its frame
+to the controller. Each step starts a run and then sends a probe whose last
+byte follows that of the run's start by BIST_CYCLES - 1 + k cycles, so that
+the probe arrives k cycles after the run's last cycle. One low phase of
+``cfg_clk`` is stretched by whole ``clk`` cycles to reach each k, and the
+step fails if the probe's last byte is not where it should be. The reference
+model predicts the outcome. The bench reads BIST_STATUS 40 ``cfg_clk`` cycles
+after the last frame has come back, waits for any new run to end, and then
+requires done without busy and BIST_CYCLES of one whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Expected
+     - With the mutant
+   * - a start in the last cycle of a run (k = 0)
+     - ignored, BIST_STATUS 0001
+     - passes
+   * - a start in the first cycle with done high (k = 1)
+     - a new run, BIST_STATUS 0002
+     - passes
+   * - a start in the cycle after that (k = 2)
+     - a new run, BIST_STATUS 0002
+     - passes
+   * - two starts back to back, the first at k = 0
+     - the held second start begins a new run, BIST_STATUS 0002
+     - fails, BIST_STATUS 0001
+   * - two starts back to back, the first at k = 1
+     - the first begins a new run and the second is ignored
+     - passes
+
+A trace of the controller's start, busy and done in a simulation outside the
+bench showed each probe arriving in its intended cycle, and the second start
+of the first pair arriving 36 cycles after the first. Built against the
+mutation check's netlist of 99b22a2 with this mutant (number 28) selected,
+the ``mbist`` run of the bench before this check passes, and with the check
+it fails at the fourth step. With no mutant selected both pass.
+
+The whole mutation check, repeated with each new bench, drew the same 50
 mutants:
 
 .. list-table::
@@ -425,6 +884,9 @@ mutants:
      - 16 of 20, 2 more proved equivalent
    * - with the tests above
      - 29 of 30, the start_pending mutant left
+     - 20 of 20, 2 more proved equivalent
+   * - with the start checks at the end of a run (99b22a2)
+     - 30 of 30
      - 20 of 20, 2 more proved equivalent
 
 Coverage
