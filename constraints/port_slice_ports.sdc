@@ -9,13 +9,14 @@ set ring [at_mean_arrival cfg_clk]
 # SLAVE PORT
 # The top's 320 ps at the die pin, its edge buffer and wire, and the top's
 # clock variation between its own registers and ours. The top may also
-# deliver and take data 40 ps on the early side of our registers' clock.
+# deliver data 40 ps and take it 50 ps on the early side of our registers'
+# clock.
 set slave_inputs [get_ports s_axi_* -filter "direction == input"]
 set slave_outputs [get_ports s_axi_* -filter "direction == output"]
 set_input_delay {*}$core -max 450 $slave_inputs
 set_input_delay {*}$core -min -40 $slave_inputs
 set_output_delay {*}$core -max 470 $slave_outputs
-set_output_delay {*}$core -min -40 $slave_outputs
+set_output_delay {*}$core -min -50 $slave_outputs
 
 # SPINE REQUESTS, W, R AND B
 # One station hop of repeated wire from or to a station register, and the
@@ -29,9 +30,9 @@ set w_outputs [get_ports {w_out_*}]
 set_input_delay {*}$core -max 350 $spine_inputs
 set_input_delay {*}$core -min 10 $spine_inputs
 set_output_delay {*}$core -max 420 $request_outputs
-set_output_delay {*}$core -min -40 $request_outputs
+set_output_delay {*}$core -min -50 $request_outputs
 set_output_delay {*}$core -max 600 $w_outputs
-set_output_delay {*}$core -min -40 $w_outputs
+set_output_delay {*}$core -min -50 $w_outputs
 
 # STRAPS AND TEST PINS
 # The strap is tied at the top. Its paths into the ring domain fall under the
@@ -43,12 +44,12 @@ set_input_delay {*}$core -min 0 $test_inputs
 set_input_delay {*}$core -max 450 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 450 [get_ports {scan_out[0] scan_out[2]}]
-set_output_delay {*}$core -min -40 [get_ports {scan_out[0] scan_out[2]}]
+set_output_delay {*}$core -min -50 [get_ports {scan_out[0] scan_out[2]}]
 
 # The chain of scan_in[1] ends on the ring node's flops behind its lockup
 # latch, so scan_out[1] counts from cfg_clk.
 set_output_delay {*}$ring -max 450 [get_ports {scan_out[1]}]
-set_output_delay {*}$ring -min -40 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring -min -50 [get_ports {scan_out[1]}]
 
 # CONFIGURATION RING
 set ring_inputs [get_ports {cfg_rst_n cfg_in_valid cfg_in_data*}]
@@ -56,7 +57,7 @@ set ring_outputs [get_ports {cfg_out_valid cfg_out_data*}]
 set_input_delay {*}$ring -max 2000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 2000 $ring_outputs
-set_output_delay {*}$ring -min -40 $ring_outputs
+set_output_delay {*}$ring -min -50 $ring_outputs
 
 # CROSSINGS BETWEEN CLK AND CFG_CLK
 # The ring node passes configuration and status as held words behind synchronized

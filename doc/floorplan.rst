@@ -140,36 +140,71 @@ the mean clock arrival at the slice's registers.
      - Output (ps)
    * - ``s_axi_*``
      - ``clk``
-     - 0 to 360
-     - 0 to 360
-   * - spine side (requests, W, R, B, credits, release, BIST bus, ``rst_n``)
+     - -40 to 450
+     - -50 to 470
+   * - ``ar_req_*``, ``aw_req_*``
      - ``clk``
-     - 10 to 200
-     - 0 to 200
-   * - ``slice_index``, ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in``, ``scan_out``
+     -
+     - -50 to 420
+   * - ``w_out_*``
+     - ``clk``
+     -
+     - -50 to 600
+   * - ``r_in_*``, ``b_in_*``, credits, ``w_release``, BIST bus, ``rst_n``
+     - ``clk``
+     - 10 to 350
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (``scan_out[1]``: ``cfg_clk``)
+     - 0 to 450
+     - -50 to 450
+   * - ``slice_index``, ``test_mode``, ``scan_en``, ``mbist_en``
      - ``clk``
      - 0 to 200
-     - 0 to 200
+     -
    * - ring (``cfg_in_*``, ``cfg_out_*``, ``cfg_rst_n``)
      - ``cfg_clk``
      - 0 to 2000
-     - 0 to 2000
+     - -50 to 2000
 
 In shift mode every port has 2000 ps of the 10 ns period.
 
-The slave side takes the top's 320 ps at the die pin and adds 40 ps for the
-top's edge buffer and the few microns of wire from it to our pin, so the slice
-sees 360 ps in and out.
+Each budget is the top's path plus an allowance for the top's clock. The top's
+port constraints and the slice's both count from a mean clock arrival, the
+top's at its own registers and ours at the slice's, and no common clock path
+cancels the 5% OCV between the two. With the top's registers clocked about
+550 ps after the clock pin at SS and 345 ps at FF, that costs up to 60 ps at
+SS and 35 ps at FF on each side of a path. We give the top 60 to 90 ps for it
+on the maximum side, 40 ps on the minimum side of inputs and 50 ps on that of
+outputs, whose capture registers at the top may also sit up to 15 ps after
+the top's mean at FF. The slice meets every budget with a margin of its own
+(*Layout checks*).
 
-The spine side sees a station register at most one hop away. A hop is at most
-190 um, about 100 ps of repeated wire at SS. The station's clock-to-output
-is that of a scan flop, 65 to 80 ps at SS in our own placement, and we allow
-25 ps for skew between the station's clock and the slice's clock pin, which
-makes 200 ps for inputs. For outputs the hop's 100 ps, the station's setup of
-about 25 ps and the same 25 ps of skew come to 150 ps, and we give the top the
-same 200 ps, which leaves it 50 ps. The slice's own port paths are short: at
-placement the worst input path has 212 ps of slack and the worst output path
-293 ps.
+- **Slave side.** The top's 320 ps at the die pin is the specification's. The
+  top adds its edge buffer and the few microns of wire to our pin (about
+  40 ps) and the clock allowance, which makes 450 ps in. Out, the same comes to
+  470 ps, as the outputs of the eastern copies met 450 ps by only -5.5 ps.
+- **Requests.** A station register is at most one hop away, about 100 ps of
+  repeated wire at SS, and its clock gate's enable and setup take another
+  80 ps, because the gate is clocked ahead of the station's flops. With the
+  clock allowance that is about 330 ps, and we give the top 420 ps.
+- **W bus.** The write FIFO sits in the slice's west half, so ``w_out_*``
+  leave from the slice's west end and the top's W path crosses a slice's
+  width (about 170 um) to the station's merge and the clock gate of its W
+  register, about 450 ps at SS with the clock allowance. We give it 600 ps;
+  our own path is a flop and its wire to the pin.
+- **Spine inputs.** A station flop's clock-to-output, one hop and the clock
+  allowance make about 300 ps, and we give the top 350 ps. The minimum stays
+  10 ps (below).
+- **Scan.** The chains' ends run to the top's east-edge pins, up to 650 um
+  away, and the top's own budget at those pins is 200 ps, so the slice takes
+  450 ps. The paths are only shifted in shift mode, but func times them too.
+- **Holds.** The slave inputs may see data 40 ps on the early side of our
+  registers' clock, and every output must hold 50 ps after it. The slice
+  repairs hold against both itself, which keeps the top's hold cells off the
+  slave inputs. With 40 ps on the outputs, the eastern copy's
+  ``ar_req_addr[33]``, which meets a gated register at the east end, missed by
+  0.3 ps in a clean build.
 
 The strap is tied at the top, and its paths into the ring domain fall under
 the crossing bound of one core period, like the ring node's handshakes.
@@ -192,11 +227,10 @@ slices. The shortest arrival was 38.4 ps, at ``u_slice5/r_in_data[55]``:
      - 38.4
 
 Less the 25 ps of skew allowed between a station's clock and the slice's
-registers, as for the maximum budget, this leaves 13 ps, and we give the
-spine-side inputs a minimum of 10 ps. The slave port, the ring and the test
-pins keep a minimum of 0: the slave side comes from the top's die pins, whose
-own minimum is 0, and the scan inputs must hold at 0 in the shift mode. Every
-output keeps a minimum of 0.
+registers, this leaves 13 ps, and we give the spine-side inputs a minimum of
+10 ps. The ring and the test pins keep a minimum of 0, and the scan inputs
+must hold at 0 in the shift mode. The slave inputs and the outputs take -40
+and -50 ps as above.
 
 Scan
 ----
@@ -434,25 +468,61 @@ rows.
 Clock trunks
 ~~~~~~~~~~~~
 
-``clk`` and ``cfg_clk`` enter on the east edge level with the spine and run
-west along the spine's centre line, ``cfg_clk`` 4.32 um north of ``clk``.
-Each trunk is a chain of ``BUFx12f`` repeaters at most 60 um apart, with a
-tap buffer below the clock pins of every column and one in the middle of the
-east end. A tap drives its column's two slice clock pins and the top's own
-clock sinks nearest it in x. The trunk and tap cells are placed by script and
-held, and the tree builder then grows the trees below the taps and balances
-them against each other, with the insertion delay of the slice's timing view
-counted at each slice pin. Given the tap nets alone, it balanced each tap by
-itself, left the gated branches apart and spread the top's registers over
-450 ps. ``cfg_clk`` is built the same way and not balanced to ``clk``.
+``clk`` and ``cfg_clk`` enter on the east edge level with the spine, and each
+reaches its taps through paths of equal length. A feed runs west along the
+spine's centre line to a root midway between the outer columns' clock pins,
+and from there one branch goes to the middle of each column pair and one from
+each pair to each column's tap. The east end's tap has a branch of its own,
+which leaves the feed where the way back east to the tap is as long as a
+column's path from that point, and its repeaters stand at the column path's
+stage lengths. A tap drives its column's two slice clock pins and the top's
+own clock sinks nearest it in x. ``cfg_clk`` runs the same way 4.32 um north
+of ``clk`` and is not balanced to it.
 
-On the routed top, with extracted wires and the slice's views, the mean
-``clk`` arrival at the top's registers is 662.0 ps at SS and 394.1 ps at FF.
-The slices' registers, counted as each slice pin's arrival plus the routed
-slice's own mean insertion (206.1 ps at SS, 120.3 ps at FF), read 656.2 ps at
-SS (645.8 to 670.0 ps over the eight copies) and 400.6 ps at FF. Most of the
-latency is the trunk to column 0, and the builder delays the eastern taps to
-match it. The figures come from the final checks (*Layout checks*).
+.. list-table:: Trunk geometry (x along the spine, um)
+   :header-rows: 1
+
+   * - Point
+     - x
+   * - clock pin
+     - 719.3
+   * - east end's branch leaves the feed
+     - 380.3
+   * - root
+     - 318.3
+   * - pair taps
+     - 148.9, 487.6
+   * - column taps (slice clock pins)
+     - 64.2, 233.6, 402.9, 572.3
+   * - east end's tap
+     - 696.3
+   * - path from the pin to any tap
+     - 654.9
+
+The trunk's nets take a non-default rule of twice the width and spacing and
+route on M6 along the spine and M7 across it. The repeater is ``BUFx12f``. At
+SS its delay rises 0.45 ps per fF of load over the range it drives (about
+0.45 kOhm), with about 15 ps at no load and 2.3 fF at its input. M6 has
+11.9 Ohm/um and 0.176 fF/um at single width, so at double width a stage of
+length L takes
+
+   t(L) = 15 + 0.45 (0.18 L + 2.3) + 0.0059 L (0.09 L + 2.3) ps,
+
+which is least per micron at about 170 um (29 ps per 100 um), against 37 ps
+per 100 um at single width and 49 at the 60 um steps on M5 that the trunk had
+before. The curve is flat near its minimum, so the stages are at most 170 um:
+two on the feed and one on each branch. The routed trunk reads 61 to 65 ps per
+170 um stage at SS, because the router keeps the double width only clear of
+pins and wrote 1,467 um of the trunk's wire as taper.
+
+The tree builder grows the trees below the taps and balances them, with the
+insertion delay of the slice's timing view counted at each slice pin. It gets
+a skew bound of 15 ps against the 30 ps target, since routing moved the gated
+branches by up to 13 ps after the tree was built. It still adds a few buffers
+on the trunk's branches where the sinks behind a tap call for them. Each
+lockup latch then moves to the nearest leaf net of free-running flops on its
+own clock, because the builder left it on a leaf of its own, up to 25 ps
+ahead of the flops.
 
 Top scan chains
 ~~~~~~~~~~~~~~~

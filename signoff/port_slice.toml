@@ -48,7 +48,7 @@ workload = "test=workload"
 name = "s_axi_*"
 modes = ["func", "mbist"]
 input_ns = [-0.04, 0.45]
-output_ns = [-0.04, 0.47]
+output_ns = [-0.05, 0.47]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -56,7 +56,7 @@ load_ff = 5.0
 name = "cfg_*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 2.0]
-output_ns = [-0.04, 2.0]
+output_ns = [-0.05, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -114,7 +114,7 @@ load_ff = 5.0
 name = "ar_req_*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.2]
-output_ns = [-0.04, 0.42]
+output_ns = [-0.05, 0.42]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -122,7 +122,7 @@ load_ff = 5.0
 name = "aw_req_*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.2]
-output_ns = [-0.04, 0.42]
+output_ns = [-0.05, 0.42]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -131,7 +131,7 @@ load_ff = 5.0
 name = "w_out_*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.2]
-output_ns = [-0.04, 0.6]
+output_ns = [-0.05, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -148,7 +148,7 @@ load_ff = 5.0
 name = "scan_out*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.2]
-output_ns = [-0.04, 0.45]
+output_ns = [-0.05, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
