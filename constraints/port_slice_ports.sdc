@@ -27,7 +27,7 @@ set_output_delay {*}$core -min -50 $slave_outputs
 set spine_inputs [get_ports {rst_n ar_credit aw_credit w_release r_in_* b_in_* mbist_valid mbist_write mbist_addr* mbist_pattern* mbist_clear mbist_finish}]
 set request_outputs [get_ports {ar_req_* aw_req_*}]
 set w_outputs [get_ports {w_out_*}]
-set_input_delay {*}$core -max 350 $spine_inputs
+set_input_delay {*}$core -max 400 $spine_inputs
 set_input_delay {*}$core -min 10 $spine_inputs
 set_output_delay {*}$core -max 420 $request_outputs
 set_output_delay {*}$core -min -50 $request_outputs

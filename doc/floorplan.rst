@@ -152,7 +152,7 @@ the mean clock arrival at the slice's registers.
      - -50 to 600
    * - ``r_in_*``, ``b_in_*``, credits, ``w_release``, BIST bus, ``rst_n``
      - ``clk``
-     - 10 to 350
+     - 10 to 400
      -
    * - ``scan_in``, ``scan_out``
      - ``clk`` (``scan_out[1]``: ``cfg_clk``)
@@ -194,8 +194,10 @@ the top's mean at FF. The slice meets every budget with a margin of its own
   register, about 450 ps at SS with the clock allowance. We give it 600 ps;
   our own path is a flop and its wire to the pin.
 - **Spine inputs.** A station flop's clock-to-output, one hop and the clock
-  allowance make about 300 ps, and we give the top 350 ps. The minimum stays
-  10 ps (below).
+  allowance make about 300 ps. A station register drives the pins of both
+  slices of its column, and in a clean build the reset pipeline's path to
+  ``u_slice2/rst_n`` took 354 ps, so we give the top 400 ps. The minimum
+  stays 10 ps (below).
 - **Scan.** The chains' ends run to the top's east-edge pins, up to 650 um
   away, and the top's own budget at those pins is 200 ps, so the slice takes
   450 ps. The paths are only shifted in shift mode, but func times them too.

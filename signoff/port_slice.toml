@@ -65,7 +65,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "r_in_*"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.35]
+input_ns = [0.01, 0.4]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -73,7 +73,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "b_in_*"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.35]
+input_ns = [0.01, 0.4]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -81,7 +81,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*_credit"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.35]
+input_ns = [0.01, 0.4]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -89,7 +89,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "w_release"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.35]
+input_ns = [0.01, 0.4]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -97,7 +97,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.35]
+input_ns = [0.01, 0.4]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -105,7 +105,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "mbist_*"
 modes = ["func", "mbist"]
-input_ns = [0.01, 0.35]
+input_ns = [0.01, 0.4]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

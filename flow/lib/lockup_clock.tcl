@@ -1,7 +1,8 @@
 # LOCKUP LATCH CLOCKS
 # The tree builder gives each lockup latch a leaf buffer of its own, which it
-# leaves about 25 ps ahead of the flops. The latch moves to the nearest leaf
-# net of free-running flops on the same clock, and the lone leaf buffer goes.
+# leaves about 25 ps ahead of the flops. The latch joins the leaf net of the
+# nearest free-running flop on the same clock, so that its clock wire stays
+# short, and the lone leaf buffer goes.
 proc behind_gate {net} {
   set driver [$net getFirstOutput]
   while {$driver ne "NULL"} {
@@ -45,17 +46,19 @@ proc join_lockup_clocks {lockup_cell} {
         expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
       }]
       if {![llength $flops] || [behind_gate $net] || [clock_root $net] ne $source} continue
-      lassign [[$driver getInst] getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      foreach flop $flops {
+        lassign [[$flop getInst] getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
       }
     }
     if {$best eq ""} { error "no free leaf net for [$latch getName]" }
     $pin disconnect
     $pin connect $best
-    puts [format "clock: %s on %s, %.1f um from its driver" [$latch getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "clock: %s on %s, %.1f um from its nearest flop" [$latch getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     set loads [lmap iterm [$own_clock getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {![llength $loads]} {
       set leaf [[$own_clock getFirstOutput] getInst]
