@@ -119,7 +119,16 @@ at a time on 99b22a2 with the start checks of *Mutants* added).
        a clear meets a burst in the same cycle. Since the bench cannot see
        when the clear reaches the core, the count must lie within the bursts
        flagged from 20 ``cfg_clk`` cycles after the last clear's frame and
-       those flagged from the frame on.
+       those flagged from the frame on. Last, on all eight ports at once,
+       STALL_LIMIT is lowered from 1,000 to 4 under a single-beat burst
+       whose beat is held until the new limit has reached the core. The
+       burst has stalled for more than 4 cycles by then and must be flagged
+       at once and only once (flag, its ID and a count of 1). With the limit
+       kept at 40, a burst of 40 stall cycles must leave STALL_STATUS empty
+       and one of 41 must set it. With the monitor's comparison turned back
+       to equality in a copy of the tree, the lowered case failed on every
+       port (STALL_STATUS 0000 where 0129 is expected) and all else passed,
+       in the sign-off command's bench check on 1dca7f5 with this step added.
      -
      - DR-06 (enforcement)
    * - ``ring``
@@ -556,14 +565,13 @@ The checkers do not cover the following:
 * The flag branch of ``a_stall_flag`` runs only in ``regulation``. Bursts
   accepted with eight or more outstanding, and bursts whose W data ended
   before or with their AW, are not checked by it.
-* STALL_LIMIT lowered under a burst that already has more stall cycles than
-  the new limit: the checker expects the flag at the burst's next stall
-  cycle, but the RTL compares the cycle count for equality and never flags
-  that burst. ``make sva-limit`` runs the monitor alone with its checker
-  (limit 5, three stall cycles, limit 1, four more) and fails on the current
-  RTL: ``a_stall_flag`` fires and STALL_STATUS stays 0. It is kept out of
-  CI as a listed miss. No bench run failed on it, and the difference
-  between the RTL and the specification is left open.
+* ``make sva-limit`` runs the monitor alone with its checker and lowers
+  STALL_LIMIT under a burst that already has more stall cycles than the new
+  limit (limit 5, three stall cycles, limit 1, four more). On the RTL before
+  615c0ba, which compared the count for equality with the limit,
+  ``a_stall_flag`` fired and STALL_STATUS stayed 0; on 615c0ba it passes
+  (flag 1, ID 7, count 1). The bench's ``regulation`` run now has the same
+  case.
 * BRESP, B ordering and the pairing of a B with its burst are left to the
   bench's reference model.
 
