@@ -43,6 +43,17 @@ $(CHECKS_OUT)/lightship_axi_budgets_%.txt: $(TOP)/9_final.odb $(SLICE_LIB_SS) $(
 	  $(PNR) flow/checks/slice_budgets.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 	mv $@.part $@
 
+# The slice's own margins against its port budgets, for the budget note.
+.PHONY: slice-port-margins
+slice-port-margins: $(CHECKS_OUT)/port_slice_ports_SS.txt $(CHECKS_OUT)/port_slice_ports_FF.txt
+	cat $^
+
+$(CHECKS_OUT)/port_slice_ports_%.txt: $(SLICE)/9_final.odb $(call content,flow/checks/slice_ports.tcl) $(call content,$(CHECK_TCL))
+	mkdir -p $(CHECKS_OUT)
+	$(SLICE_ENV) MODE=func CHECK_CORNER=$* THREADS=$(THREADS) CHECK_REPORT=$@.part $(PNR) flow/checks/slice_ports.tcl \
+	  > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	mv $@.part $@
+
 # JUDGEMENT
 # Every check runs, and the target fails if any of them missed or could not read its input.
 final-checks: $(SLICE)/9_final.odb $(TOP)/9_final.odb $(SLICE_LEF) $(CHECK_REPORTS) scripts/final_checks.py

@@ -1,0 +1,115 @@
+lightship-axi port budgets
+==========================
+
+The block's port constraints count from the mean clock arrival at the
+registers of the level they constrain, at each corner, in the form of the
+sign-off command's mean-arrival reference. An input delay is the time taken
+outside the level after that arrival, and an output delay the time the
+outside needs before the next one. The hand-off SDC of each mode and corner
+gives the same budgets with the reference resolved into numbers
+(*lightship-axi integration notes*, Hand-off views).
+
+Top
+---
+
+These are the die pins' budgets, and the SoC is held to them. Those of the
+slave and master ports and the ring are the specification's.
+
+.. list-table:: ``lightship_axi``, func and mbist (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, min to max
+     - Output, min to max
+   * - ``s*_axi_*``
+     - ``clk``
+     - 0 to 320
+     - 0 to 320
+   * - ``m_axi_*``
+     - ``clk``
+     - 0 to 450
+     - 0 to 450
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - ``cfg_clk``
+     - 0 to 2000
+     - 0 to 2000
+   * - ``test_mode``, ``mbist_en``
+     - ``clk``
+     - 0 to 450
+     -
+   * - ``scan_en``, ``scan_in*``, ``scan_out*``
+     - ``clk`` (the ring-ended chains' ``scan_out``: ``cfg_clk``)
+     - 0 to 200
+     - 0 to 200
+   * - ``rst_n``, ``cfg_rst_n``
+     - ``clk``, ``cfg_clk``
+     - asynchronous; release within 909 ps of the first synchronizer stage
+     -
+
+In shift mode every port has 0 to 2000 ps of the 10 ns period, and the
+resets keep their bound.
+
+Slice
+-----
+
+The slice's budgets are those of *lightship-axi floorplan*, Slice port
+budgets, where each is derived. The table gives the worst margin on each
+side of each group: the top's, read at all eight copies by the final checks
+against the slice's views, and the slice's own, its worst slack on paths from
+or to those pins. Both are from the layouts of the release build
+(*Release 1.0*), in func; mbist gives the same.
+
+.. list-table:: ``port_slice``, func and mbist (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Top's margin, setup / hold
+     - Slice's margin, setup / hold
+   * - ``s_axi_*`` in
+     - -40 to 450
+     - 85.8 / 46.6
+     - 87.2 / 9.0
+   * - ``s_axi_*`` out
+     - -50 to 470
+     - 42.0 / 23.2
+     - 121.7 / 7.4
+   * - ``ar_req_*``, ``aw_req_*``
+     - -50 to 420
+     - 54.5 / 17.8
+     - 172.9 / 20.0
+   * - ``w_out_*``
+     - -50 to 600
+     - 71.9 / 75.3
+     - 58.2 / 8.7
+   * - ``r_in_*``, ``b_in_*``, credits, ``w_release``, BIST bus, ``rst_n``
+     - 10 to 400
+     - 69.5 / 28.2
+     - 143.9 / 17.0
+   * - ``scan_in*``
+     - 0 to 450
+     - 93.0 / 45.0
+     - 259.3 / 11.5
+   * - ``scan_out*``
+     - -50 to 450
+     - 91.5 / 23.9
+     - 197.7 / 9.0
+   * - ring in (``cfg_in_*``, ``cfg_rst_n``)
+     - 0 to 2000
+     - 786.3 / 100.6
+     - 2697.3 / 7.6
+   * - ring out (``cfg_out_*``)
+     - -50 to 2000
+     - 637.6 / 71.0
+     - 2788.9 / 9.6
+   * - ``slice_index``, ``test_mode``, ``scan_en``, ``mbist_en``
+     - 0 to 200
+     - tied or held by case analysis
+     - tied or held by case analysis
+
+The top's margins come from ``make final-checks`` (the worst over the eight
+copies, R0 and MX, at SS for setup and FF for hold). The slice's come from
+``make slice-port-margins``, which times the slice's final layout with its
+extracted wires and the func constraints, SS for setup and FF for hold. In shift mode every slice
+port has 0 to 2000 ps.
