@@ -57,8 +57,9 @@ The slice's budgets are those of *lightship-axi floorplan*, Slice port
 budgets, where each is derived. The table gives the worst margin on each
 side of each group: the top's, read at all eight copies by the final checks
 against the slice's views, and the slice's own, its worst slack on paths from
-or to those pins. Both are from the layouts of the release build
-(*Release 1.0*), in func; mbist gives the same.
+or to those pins. Both are from the layouts of the clean build of commit
+6dff8bb (*Clean build beside the locked files*), in func; mbist gives the
+same.
 
 .. list-table:: ``port_slice``, func and mbist (ps)
    :header-rows: 1
@@ -69,39 +70,39 @@ or to those pins. Both are from the layouts of the release build
      - Slice's margin, setup / hold
    * - ``s_axi_*`` in
      - -40 to 450
-     - 85.8 / 46.6
+     - 91.0 / 46.6
      - 87.2 / 9.0
    * - ``s_axi_*`` out
      - -50 to 470
-     - 42.0 / 23.2
+     - 36.8 / 23.2
      - 121.7 / 7.4
    * - ``ar_req_*``, ``aw_req_*``
      - -50 to 420
-     - 54.5 / 17.8
+     - 49.3 / 17.8
      - 172.9 / 20.0
    * - ``w_out_*``
      - -50 to 600
-     - 71.9 / 75.3
+     - 66.7 / 75.3
      - 58.2 / 8.7
    * - ``r_in_*``, ``b_in_*``, credits, ``w_release``, BIST bus, ``rst_n``
      - 10 to 400
-     - 69.5 / 28.2
+     - 74.8 / 28.2
      - 143.9 / 17.0
    * - ``scan_in*``
      - 0 to 450
-     - 93.0 / 45.0
+     - 98.3 / 45.0
      - 259.3 / 11.5
    * - ``scan_out*``
      - -50 to 450
-     - 91.5 / 23.9
+     - 86.2 / 23.9
      - 197.7 / 9.0
    * - ring in (``cfg_in_*``, ``cfg_rst_n``)
      - 0 to 2000
-     - 786.3 / 100.6
+     - 787.2 / 100.6
      - 2697.3 / 7.6
    * - ring out (``cfg_out_*``)
      - -50 to 2000
-     - 637.6 / 71.0
+     - 636.8 / 71.0
      - 2788.9 / 9.6
    * - ``slice_index``, ``test_mode``, ``scan_en``, ``mbist_en``
      - 0 to 200

@@ -656,8 +656,8 @@ project's own scripts judge on the final layouts (``make final-checks``, part
 of ``make signoff``), and flat timing covers both levels at once
 (``make flat-timing-top``). Each check fails on anything it cannot read, and
 each has a bad case in ``tests/cases/final_checks`` that it rejects
-(``make final-checks-bad``). The figures below are from the layouts of
-commit a6b4e23.
+(``make final-checks-bad``). The figures below are from the clean build of
+commit 6dff8bb (*Clean build beside the locked files*).
 
 Flat timing
 ~~~~~~~~~~~
@@ -677,20 +677,20 @@ the slices' registers would otherwise move that reference.
      - Setup, FF
      - Hold, FF
    * - func
-     - 2.6
-     - 8.7
-     - 205.9
-     - 7.3
+     - 40.1
+     - 20.6
+     - 201.2
+     - 7.5
    * - mbist
-     - 5.4
-     - 8.7
-     - 205.9
-     - 7.3
+     - 40.1
+     - 20.6
+     - 201.2
+     - 2.4
    * - shift
-     - 105.3
-     - 8.7
-     - 438.7
-     - 7.3
+     - 109.8
+     - 20.6
+     - 427.1
+     - 7.5
 
 Final checks
 ~~~~~~~~~~~~
@@ -704,7 +704,7 @@ Final checks
      - State
    * - SLVT share
      - at most 28% of cells
-     - slice 0.9%, top 1.8%
+     - slice 0.1%, top 0.2%
      - met
    * - channels between slices
      - at most 12 um
@@ -712,11 +712,11 @@ Final checks
      - met
    * - slice utilization
      - 54% at the floorplan
-     - 54.4% at the floorplan, 67.9% routed (cells and macros over core)
+     - 54.4% at the floorplan, 68.1% routed (cells and macros over core)
      - met
    * - register file paths, func and mbist, SS
      - at least 45 ps of setup slack
-     - 405.3 ps worst (``wdata_in[15]`` of ``u_collar3``)
+     - 492.1 ps worst (``ren_in`` of ``u_collar3``)
      - met
    * - clock-path slew
      - measured where an SDC limits it
@@ -724,43 +724,29 @@ Final checks
      - nothing to measure
    * - slice clock skew, SS and FF
      - the tree's 15 ps bound
-     - ``clk`` 15.2 ps at SS, 6.1 ps at FF; ``cfg_clk`` under 2 ps
-     - missed by 0.2 ps
+     - ``clk`` 11.2 ps at SS, 8.8 ps at FF; ``cfg_clk`` under 3 ps
+     - met
    * - top clock skew, flops and slice registers
-     - the tree's 30 ps bound
-     - ``clk`` 71.9 ps at SS, 33.6 ps at FF; ``cfg_clk`` 26.7 and 6.3 ps
-     - missed
-   * - slice port budgets at every copy
+     - 30 ps
+     - ``clk`` 30.0 ps at SS, 23.7 ps at FF; ``cfg_clk`` 18.0 and 11.9 ps
+     - met, with no margin at SS
+   * - slice port budgets at every copy, R0 and MX, func and mbist
      - the slice's own budgets
-     - worst per copy: input setup -79 to -216 ps, output setup -200 to
-       -508 ps, output hold -24 to -28 ps; input hold met
-     - missed
+     - worst margins: input setup 74.8 ps, input hold 28.2 ps, output setup
+       36.8 ps, output hold 17.8 ps
+     - met
 
-Clock insertion is reported, not judged. The slice's ``clk`` reaches its
-registers 206.1 ps after its pin at SS and 120.3 ps at FF, ``cfg_clk`` 71.6
-and 41.7 ps. At the top, the top's registers and the slices' registers are
-clocked on the mean 662.0 and 656.2 ps after the clock port at SS, and 394.1
-and 400.6 ps at FF.
+Clock insertion is reported, not judged: the slice's ``clk`` reaches its
+registers 224.6 ps after its pin at SS and 133.2 ps at FF, and the top's
+registers and the slices' registers are clocked on the mean 616.4 and
+608.8 ps after the top's clock pin at SS, 386.1 and 388.3 ps at FF. Each
+side's margin on each budget group is in *lightship-axi port budgets*.
 
-The budgets count from the mean clock arrival at the slice's registers, late
-for setup at SS and early for hold at FF, and the top's timing at each slice
-pin is read with the slice's timing views and the top's own parasitics. The
-top meets timing across the boundary (the sign-off's slack check and flat
-timing pass), but spends more of the cycle than the slice's budgets give it:
-
-- The top's clock reaches its registers over 600 ps of trunk at SS, so the
-  5% OCV between a launch and a capture clock that share no common path in
-  the analysis (a port's reference pin and a slice's clock pin) costs about
-  60 ps at each boundary.
-- The slave inputs carry hold buffers, which the top adds because the slice
-  view asks for hold at its pins against the early clock at FF. On
-  ``s1_axi_wstrb[8]`` eight of them take 199 ps of the 360 ps at SS.
-- ``ar_req_valid`` and ``aw_req_valid`` of the eastern slices feed the east
-  end's request queues through about ten gates before a register, not a
-  station register, so the one-hop assumption behind their 200 ps does not
-  hold there.
-
-A trial that moved 30 ps of the slave inputs' hold and 20 ps of the spine
-inputs' into the slice took the top from 20,083 to 12,557 hold buffers, but
-left the budgets about as far off and made flat timing miss setup by 6.3 ps,
-so it was not kept.
+The top's skew came out between 27.1 and 38.1 ps at SS over the builds of
+the closure work, each with a slice and a top synthesized and placed anew
+(*Top: clock by equal paths, hold on routed wires, budgets with the clock's
+variation*). The spread is set by the tree
+builder, which reports about 22 ps of its own before routing and does not go
+lower with a tighter bound, and by a few groups behind clock gates that come
+out late after routing. The 30 ps bound therefore holds in this build but is
+not assured in the next.

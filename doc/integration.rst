@@ -18,25 +18,106 @@ vision accelerator row to the north and the DSP cluster to the south.
   ``cfg_clk``, ``cfg_rst_n`` and the static test pins are on the east edge.
 - The scan ports of each slice's three chains are on the edge beside that
   slice; the top's six chains end on the east edge.
-- Signals route up to M7. M8 and M9 carry power and ground straps, fed from
-  16 um bumps on a 43.2 um grid.
+- Signals route up to M7. M8 and M9 carry power and ground straps.
 
-Clocks and resets
------------------
+Every pin of the block, with its edge, layer and location, is listed in
+*lightship-axi pin order, lightship_axi*, and the slice's own pins in
+*lightship-axi pin order, port_slice*.
 
-- ``clk`` is 1.1 GHz and ``cfg_clk`` 200 MHz, asynchronous to each other. Both
-  enter at the east edge and run west along the spine as trunks.
-- ``rst_n`` must be asserted together with the resets of the NoC port and of
+Clocks
+------
+
+``clk`` runs at 1.1 GHz (909 ps) and ``cfg_clk`` at 200 MHz (5.0 ns), and the
+two are asynchronous to each other. Both enter near the middle of the east
+edge, level with the spine, and reach a tap at every column and one in the
+east end through paths of equal length (*lightship-axi floorplan*, Clock
+trunks). The top's tree is balanced against the slice's own insertion at each
+slice clock pin. ``cfg_clk`` is not balanced to ``clk``.
+
+The block's registers are clocked later than its clock pins by the insertion
+below, taken as the mean arrival at the registers. The pin budgets count from
+that mean arrival at the top's registers, not from the ``clk`` pin, so the SoC
+must add the top's insertion to its own arrival at ``clk`` when it times the
+interface. The hand-off SDC of each corner carries the arrival as a number.
+
+.. list-table:: Clock insertion, mean arrival at the registers after the clock pin (ps)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS
+     - FF
+   * - ``port_slice``, from its own clock pin
+     - ``clk``
+     - 224.6
+     - 133.2
+   * - ``port_slice``, from its own clock pin
+     - ``cfg_clk``
+     - 70.7
+     - 41.1
+   * - ``lightship_axi``, from the top's pin to its own registers
+     - ``clk``
+     - 616.4 (597.3 to 627.3)
+     - 386.1 (374.9 to 398.6)
+   * - ``lightship_axi``, from the top's pin to the slices' registers
+     - ``clk``
+     - 608.8
+     - 388.3
+   * - ``lightship_axi``, from the top's pin to its own registers
+     - ``cfg_clk``
+     - 431.7
+     - 274.5
+
+The figures are from ``make final-checks`` on the clean build of commit
+6dff8bb (*Clean build beside the locked files*), with extracted wires at
+both levels.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each must stay
+low for at least four cycles of its own clock. How the block enters and
+leaves each reset, and what the refresh after it does, is given in
+*lightship-axi interface*, section Clocks and resets.
+
+- Assert ``rst_n`` together with the reset of the NoC port and the resets of
   the eight accelerator masters. A core reset discards every transfer inside
   the block, and a NoC that kept running would answer new requests with old
-  responses of the same ID.
-- Both resets are asynchronous at the pins, with a minimum length of four
-  cycles of their own clock. After a reset the slave ports stay closed until
-  the configuration refresh is done, at most 400 core cycles.
-- No ring frame may be sent while ``cfg_rst_n`` is low.
+  responses of the same ID. The block does not filter them.
+- Release the NoC port's reset no later than ``rst_n``, because the master
+  port may issue from the 8th ``clk`` edge after ``rst_n`` rises. The masters
+  may leave reset with ``rst_n`` or later. Their requests wait, since the
+  slave ports keep AWREADY, WREADY and ARREADY low until the configuration
+  refresh is done, which takes at most 400 core cycles.
+- The refresh after either reset runs on ``cfg_clk``, so ``cfg_clk`` must
+  run whenever a reset is released. The slave ports stay closed until the
+  refresh is done.
+- ``cfg_rst_n`` does not depend on ``rst_n``, and at power-up the two may be
+  released in either order. A ring reset alone returns the configuration to
+  its reset values while the core keeps running.
+- The ring leaves reset at the 4th ``cfg_clk`` edge after ``cfg_rst_n``
+  rises. No ring frame may be sent before then.
+
+Configuration ring
+------------------
+
+All configuration and status pass over the ring. The SoC's ring master drives
+``cfg_in_valid`` and ``cfg_in_data[7:0]`` and reads ``cfg_out_valid`` and
+``cfg_out_data[7:0]``, all on ``cfg_clk`` at the east edge. A frame is four
+bytes, and every byte returns at ``cfg_out`` 10 ``cfg_clk`` cycles after it
+entered, a read with the register's value in place of its data bytes. Nodes 0
+to 7 are the slices and node 8 is the top. Frames and registers are given in
+*lightship-axi interface*, section Configuration ring.
+
+At reset every slice has regulation and the write-stall monitor off, so the
+block passes traffic without any configuration. The SoC programs PERIOD, the
+budgets, STALL_LIMIT and CONTROL of each slice it wants to regulate or watch.
 
 Timing budgets at the pins
 --------------------------
+
+The budgets count from the mean ``clk`` or ``cfg_clk`` arrival at the top's
+registers (see Clocks above).
 
 .. list-table::
    :header-rows: 1
@@ -57,26 +138,175 @@ Timing budgets at the pins
      - both clocks, 100 MHz from one waveform
      - 2.0 ns
 
-Test
-----
+Modes
+-----
 
-- Functional mode holds ``test_mode``, ``scan_en`` and ``mbist_en`` low.
-- Scan shift: ``test_mode`` and ``scan_en`` high, both clock pins driven at
-  100 MHz from one waveform. There are 30 chains: chains 3N to 3N+2 run
-  through slice N (1,988 flops each) and chains 24 to 29 through the top
-  (1,886 or 1,887 flops). Chain 1 of each slice and chain 24 end on
-  ``cfg_clk`` flops behind a lockup latch. The chain maps are hand-off views
-  made by the layout flow.
-- Memory BIST: with ``mbist_en`` high, no traffic and both resets released,
-  write 1 to the top's BIST_CONTROL over the ring, wait until BIST_STATUS shows
-  done and every slice's BIST_STATUS shows all four done bits, then read the
-  fail bits. A run takes 1,289 core cycles. A core reset is needed before
-  functional traffic.
+The block has three modes, set by its static test pins. The layouts are timed
+in these three alone, and no capture cycle is timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 0
+     - ``clk`` 1.1 GHz, ``cfg_clk`` 200 MHz
+   * - mbist
+     - 0
+     - 0
+     - 1
+     - ``clk`` 1.1 GHz, ``cfg_clk`` 200 MHz
+   * - shift
+     - 1
+     - 1
+     - 0
+     - both clock pins from one 100 MHz waveform
+
+Functional mode is entered from reset with the three pins low, as in Resets
+above.
+
+Memory BIST is entered from functional mode:
+
+1. Stop traffic at the masters and wait until every response has returned.
+2. Raise ``mbist_en``. The slave ports then hold AWREADY, WREADY and ARREADY
+   low, and the collars take the BIST bus.
+3. With both resets released, write 1 to the top's BIST_CONTROL (node 8,
+   0x01) over the ring.
+4. Read the top's BIST_STATUS (node 8, 0x02) until done is set, then each
+   slice's BIST_STATUS (0x07) until its four done bits are set, and read the
+   fail bits. The macro behind each bit is given in *lightship-axi BIST map*.
+5. Lower ``mbist_en`` and reset the core, with the NoC port and the masters,
+   before functional traffic, because the buffers hold test patterns.
+
+A run takes 1,289 core cycles in the top's testbench (``mbist``, in the whole
+sign-off run of commit a6b4e23).
+
+Scan shift is entered with ``test_mode`` and ``scan_en`` high and
+``mbist_en`` low. The tester drives both clock pins from one 100 MHz
+waveform, so that the chains that pass from ``clk`` to ``cfg_clk`` through a
+lockup latch shift as one domain. The shift simulation held both resets
+high. ``test_mode`` holds the clock gates open and both enables of every
+macro low. There are 30 chains, and *lightship-axi scan map* gives each
+chain's ports, length, clocks, lockup latch and ``scan_out`` polarity. After
+shifting, every register holds scan data, so both resets are needed before
+functional use.
+
+Power
+-----
+
+The strip is fed from a bump array over the whole die, 16 um pads on a
+43.2 um grid that land on the top's M9 straps (*lightship-axi floorplan*,
+section Bumps). The static drop budget of 3% is split as 1% inside the slice
+and 2% in the top's grid, because the drops of the two levels add. The top's
+worst drop is given in that section, and the slice's in its run record
+*Slice: views with wires, hold repaired on extracted wires, signed off
+again*. The sign-off run feeds each net at its bumps as an ideal source, so
+the drop in the package and the SoC ahead of the bumps is outside this
+budget.
+
+The top's whole sign-off run reads 331.4 mW for the block, with each slice at
+the power of its own run (*Top: denser grid, station fences, views with
+wires, whole sign-off*).
+
+What the SoC must provide
+-------------------------
+
+- ``clk`` at 1.1 GHz and ``cfg_clk`` at 200 MHz at the east edge, with the
+  SoC's clock arrival planned against the top's insertion (Clocks above). In
+  shift, both pins from one 100 MHz waveform.
+- ``rst_n`` and ``cfg_rst_n``, sequenced with the NoC port's and the masters'
+  resets as in Resets above, with ``cfg_clk`` running whenever either is
+  released.
+- A ring master on ``cfg_in_*`` and ``cfg_out_*``.
+- ``test_mode``, ``scan_en`` and ``mbist_en`` from the SoC's test control,
+  held low in operation, and tester access to the 30 scan ports in each
+  direction.
+- An AXI4 port of the memory NoC with 9-bit IDs, timed to the budgets above.
+  Reads keep full rate while the NoC takes up to about 19 cycles
+  (*lightship-axi plan*, section Round trip and table size).
+- Eight accelerator masters that keep the AXI4 rules that the block does not
+  check (*lightship-axi interface*, section Slave ports).
+- VDD and VSS at every bump, with the SoC's own drop ahead of the bumps kept
+  outside the block's 3%.
 
 Hand-off views
 --------------
 
-``make`` builds every view from the checkout into ``build/``: the slice's LEF
-with its pin order and its Liberty views at SS, TT and FF, the GDS of both
-levels, the routed netlists, the parasitics written by the sign-off runs, the
-constraints of each mode under ``constraints/``, and the scan chain maps.
+``make handoff`` builds the views of both levels from the checkout and
+gathers them into ``build/handoff/port_slice/`` and
+``build/handoff/lightship_axi/`` (``make handoff-views``). None of them is
+committed, and each file is named after its design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is written
+   * - GDS
+     - ``<design>.gds``
+     - KLayout merges the cells' layouts into the final DEF, and the top's
+       takes in the slice's GDS. The register files stay empty cells.
+   * - LEF
+     - ``<design>.lef``
+     - An abstract of the final layout with every layer in use blocked over
+       the die, written in the SS view's session. The slice's allows
+       mirroring about the x axis.
+   * - Liberty
+     - ``<design>_SS.lib``, ``<design>_TT.lib``, ``<design>_FF.lib``
+     - One session a corner on the final layout with extracted wires, in
+       func, from the constraints less their driving cells. The top's
+       session reads the slice's view of the same corner.
+   * - Netlist
+     - ``<design>.v``
+     - The final netlist without taps and fillers. The top's holds eight
+       instances of ``port_slice``.
+   * - Parasitics
+     - ``<design>_SS.spef``, ``<design>_TT.spef``, ``<design>_FF.spef``
+     - Extracted in each view's session and read back there. ASAP7 has one
+       rule set, so the three files carry the same wires. The top's file
+       holds its own nets, and each slice copy takes the slice's file.
+   * - Constraints
+     - ``<design>_<mode>_<corner>.sdc``
+     - func, mbist and shift at SS, TT and FF, written as plain SDC from the
+       routed layout at that corner (see below).
+   * - Scan chain map
+     - ``<design>_scan_chains.txt``
+     - Traced from the final DEF.
+
+In the top's Liberty views the delay arcs carry no on-chip variation derate,
+so the SoC's own cell derate applies to them as to any cell, while the setup
+and hold arcs hold the derates already. Timed that way, the views agreed with
+flat timing across both levels within 2.2 ps on the arcs compared. The
+slice's views are written by the same script. The views are written in func
+and have no arc on ``test_mode``, ``scan_en`` and ``mbist_en``.
+
+The project's constraints count each port budget from the clock's arrival at
+a register near the mean of the tree, which the sign-off command's helper
+finds when they are read. In the hand-off SDC that arrival is part of each
+delay, so every port delay is a plain number counted from the clock's edge at
+the port, and no file is sourced. The arrival follows the corner (at the top
+it is 660 ps late at SS and 395 ps at FF), which is why there is one file for
+each mode and corner. Before a file is kept it is read back in a session of
+its own. Its worst slacks must then equal those of the mode's own
+constraints, except on paths to outputs, which lose the credit for the clock
+path they share with the reference register and may only read lower. At the
+top, output hold at SS reads 16.3 ps with the mode's own constraints and
+-0.5 ps with the plain ones. These figures come from ``make handoff-views``
+and ``make view-arcs-top`` on the layouts of commit a6b4e23 (*Top: timing
+views and plain hand-off constraints*).
+
+Four documents are written by scripts from the final layouts, the chain maps
+and the RTL, and are committed with them: *lightship-axi pin order,
+lightship_axi* and *lightship-axi pin order, port_slice* (``make
+pin-order``), *lightship-axi BIST map* (``make bist-map``) and
+*lightship-axi scan map* (``make scan-map``). The copies in the repository
+were written from the layouts of commit a6b4e23. Each names the digest of
+every file it was read from, and must be written again after the top's final
+run.

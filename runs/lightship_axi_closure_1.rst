@@ -10,7 +10,7 @@ after each run, and kept what each run showed. Runs 1 to 7 below were made on
 the working tree between commits 99b22a2 and 0328bfa; run 7 is the design of
 commit f6e704a less the stall monitor's comparison of 615c0ba, which leaves
 the layout's timing unchanged. The figures of the committed design are those
-of the clean-checkout run in *Release 1.0*.
+of the clean-checkout run in *Clean build beside the locked files*.
 
 Causes
 ------
