@@ -9,19 +9,19 @@ lightship_axi,bench_roundtrip_write_gbytes_per_s,17.602
 lightship_axi,bench_singlebeat_read_requests_per_cycle,1
 lightship_axi,bench_singlebeat_write_requests_per_cycle,1
 lightship_axi,bench_write_gbytes_per_s,17.602
-lightship_axi,cell_area_um2,9191.32
+lightship_axi,cell_area_um2,7889.14
 lightship_axi,core_area_um2,114056
 lightship_axi,die_area_um2,114970
 lightship_axi,excepted_endpoints,138
 lightship_axi,exceptions,19
-lightship_axi,hold_slack_ns,0.007916
+lightship_axi,hold_slack_ns,0.009705
 lightship_axi,max_delays_ns,0.909
 lightship_axi,period_ns,0.909
-lightship_axi,power_mw,331.448
-lightship_axi,setup_slack_ns,0.0067
-lightship_axi,synth_cells,21019
-lightship_axi,timed_endpoints,84157
-lightship_axi,wire_length_um,874138
+lightship_axi,power_mw,330.632
+lightship_axi,setup_slack_ns,0.043129
+lightship_axi,synth_cells,21594
+lightship_axi,timed_endpoints,85801
+lightship_axi,wire_length_um,885676
 port_slice,bench_idle_ar_latency_cycles,8
 port_slice,bench_idle_aw_latency_cycles,8
 port_slice,bench_idle_r_latency_cycles,9
