@@ -190,6 +190,36 @@ is an estimate.
      - 9,191
      - a6b4e23, the top 7 layout
      - lightship_axi_signoff_2
+   * - closure runs 1 to 7 (top and slice)
+     - routed to GDS each; final checks met in run 7
+     - 48.4 (run 7)
+     - 0
+     - 8.8 (run 7)
+     - not read
+     - 0
+     - not read
+     - working tree between 99b22a2 and 0328bfa
+     - lightship_axi_closure_1
+   * - slice, clean build of 6dff8bb
+     - whole sign-off, SIGNOFF PASS, also with the release bars
+     - 75.7
+     - 0
+     - 1.5
+     - not read
+     - 0
+     - 3,670
+     - 6dff8bb, RTL frozen at 615c0ba
+     - clean_build_1
+   * - top, clean build of 6dff8bb
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - 43.1
+     - 0
+     - 9.7
+     - not read
+     - 0
+     - 7,889
+     - 6dff8bb, RTL frozen at 615c0ba
+     - clean_build_1
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.

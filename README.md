@@ -12,73 +12,91 @@ of the configuration ring and scan chains.
 
 ![routed top](runs/lightship_axi_routed.png)
 
-Both levels pass the project's sign-off command, run whole in func, mbist
-and shift from a clean checkout (`make signoff`): `port_slice` and
-`lightship_axi` each end in SIGNOFF PASS. Flat timing across both levels is
-met in every mode. The project's own layout checks still miss the slices'
-port budgets at the top and the tree builder's clock skew bounds; these are
-listed below. The RTL is frozen at commit 6d15d1a.
+Release 1.0 is commit 206a854. Its layouts were built from nothing in a
+clean checkout beside the locked limits, and `make signoff` with the
+release bars (`SIGNOFF_ARGS=--release`) gave SIGNOFF PASS at both levels,
+with the lock compared and the figures held to `runs/signoff.csv`
+(*Clean build beside the locked files*, `runs/clean_build_1.rst`). Flat
+timing across both levels is met in every mode, and scan shift, the
+gate-level BIST run, the four-state reset check and the project's final
+checks pass, the slices' port budgets at all eight copies among them. The
+RTL is frozen at commit 615c0ba.
 
 ## Targets and measured results
 
 Figures name the commit of the design they were measured on and the run
-record in `runs/` that holds them. "Bench" figures come from the sign-off
-command's bench check. The RTL is frozen at 6d15d1a; every figure below is on
-that RTL.
+record in `runs/` that holds them. The clean build is a checkout of commit
+6dff8bb beside the locked limits, built from nothing by `make handoff`; its
+sign-off runs are in *Clean build beside the locked files*
+(`runs/clean_build_1.rst`). Commits after 6dff8bb change no input of the
+layouts. "Bench" figures come from the sign-off command's bench check.
 
 | Target | Specification | Measured | Commit, run | State |
 | --- | --- | --- | --- | --- |
-| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | f881180, port_slice_signoff_3 (bench `workload`) | met |
-| Write throughput, master port | 17.6 GB/s | 17.602 GB/s | f881180, port_slice_signoff_3 (bench `workload`) | met |
-| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | f881180, port_slice_signoff_3 (bench `latency`) | met |
-| R latency, no contention | at most 9 cycles | 9 | f881180, port_slice_signoff_3 (bench `latency`) | met |
-| Memory BIST, all 32 macros | within 5,000 cycles | 1,289 on RTL; the run passes on the netlists in gatesim | f881180, port_slice_signoff_3 | met |
-| Slice timing, all modes and corners | 0 ps or more | setup +174.7 ps, hold +6.9 ps | f881180, port_slice_signoff_3 | met |
-| Top timing, all modes and corners | 0 ps or more | setup +6.7 ps (func and mbist, SS), hold +7.9 ps (FF); slack 63 of 63 | a6b4e23, lightship_axi_signoff_2 | met |
-| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; worst setup +2.6 ps (func, SS), hold +7.3 ps (func, FF) | a6b4e23, lightship_axi_signoff_2 | met |
-| Slice static IR drop | 1% of the 3% | 0.41% (VSS) | f881180, port_slice_signoff_3 | met |
-| Top static IR drop | 2% of the 3% | VDD 1.48%, VSS 1.34% | a6b4e23, lightship_axi_signoff_2 | met |
-| Macro paths, setup slack with collars | at least 45 ps | 405.3 ps worst | a6b4e23, lightship_axi_signoff_2 (final checks) | met |
-| SLVT share | at most 28% of cells | slice 0.9%, top 1.8% | a6b4e23, lightship_axi_signoff_2 (final checks) | met |
-| Channels between slices | at most 12 um | 4.536 um | a6b4e23, lightship_axi_signoff_2 (final checks) | met |
-| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | a6b4e23, lightship_axi_signoff_2 | met |
-| Slice start utilization | 54% | 54.4% at floorplan, 67.9% routed | a6b4e23, lightship_axi_signoff_2 (final checks) | met |
-| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,886 to 1,887 (5.1% apart) | a6b4e23, lightship_axi_signoff_2 | met |
-| Slice port budgets at every copy | the slice's own budgets | input setup -79 to -216 ps, output setup -200 to -508 ps, output hold -24 to -28 ps | a6b4e23, lightship_axi_signoff_2 (final checks) | open |
-| Clock skew, flow bounds | slice 15 ps, top 30 ps | slice 15.2 ps, top 71.9 ps (SS) | a6b4e23, lightship_axi_signoff_2 (final checks) | open |
-| Slice cells | about 25,000 | 16,266 synthesized, 21,562 routed | f881180, port_slice_signoff_3 | below the estimate |
-| Top cells | about 16,000 | 21,019 synthesized, 67,304 routed (20,442 hold buffers) | a6b4e23, lightship_axi_signoff_2 | above the estimate |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | f881180, port_slice_signoff_3 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock checked in the work tree) | a6b4e23, lightship_axi_signoff_2 | met |
+| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | 6dff8bb, clean_build_1 (bench `workload`) | met |
+| Write throughput, master port | 17.6 GB/s | 17.602 GB/s | 6dff8bb, clean_build_1 (bench `workload`) | met |
+| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | 6dff8bb, clean_build_1 (bench `latency`) | met |
+| R latency, no contention | at most 9 cycles | 9 | 6dff8bb, clean_build_1 (bench `latency`) | met |
+| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`) | 6dff8bb, clean_build_1 | met |
+| Slice timing, all modes and corners | 0 ps or more | setup +75.7 ps, hold +1.5 ps (mbist, FF) | 6dff8bb, clean_build_1 | met |
+| Top timing, all modes and corners | 0 ps or more | setup +43.1 ps (func and mbist, SS), hold +9.7 ps (FF); slack 63 of 63 | 6dff8bb, clean_build_1 | met |
+| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +40.1 ps (func, SS), hold +2.4 ps (mbist, FF) | 6dff8bb, clean_build_1 | met |
+| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 74.8 ps, input hold 28.2 ps, output setup 36.8 ps, output hold 17.8 ps | 6dff8bb, clean_build_1 (final checks) | met |
+| Top clock skew, top and slice registers | at most 30 ps | 30.0 ps at SS, 23.7 ps at FF | 6dff8bb, clean_build_1 (final checks) | met, no margin |
+| Slice clock skew | at most 15 ps | 11.2 ps at SS, 8.8 ps at FF | 6dff8bb, clean_build_1 (final checks) | met |
+| Slice static IR drop | 1% of the 3% | 0.49% | 6dff8bb, clean_build_1 | met |
+| Top static IR drop | 2% of the 3% | VDD 1.48%, VSS 1.34% | 6dff8bb, clean_build_1 | met |
+| Macro paths, setup slack with collars | at least 45 ps | 492.1 ps worst | 6dff8bb, clean_build_1 (final checks) | met |
+| SLVT share | at most 28% of cells | slice 0.1%, top 0.2% | 6dff8bb, clean_build_1 (final checks) | met |
+| Channels between slices | at most 12 um | 4.536 um | 6dff8bb, clean_build_1 (final checks) | met |
+| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | 6dff8bb, clean_build_1 | met |
+| Slice start utilization | 54% | 54.4% at the floorplan, 68.1% routed | 6dff8bb, clean_build_1 (final checks) | met |
+| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,931 to 1,932 (2.9% apart); all shift (`make scan-shift`) | 6dff8bb, clean_build_1 | met |
+| Slice cells | about 25,000 | 16,323 synthesized, 22,091 placed | 6dff8bb, clean_build_1 | below the estimate |
+| Top cells | about 16,000 | 21,594 synthesized; routed 21,536 logic, 22,961 timing and electrical repair (mostly bus repeaters), 3,978 port buffers, 1,933 hold, 1,385 clock tree | 6dff8bb, clean_build_1 | above the estimate |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars | 6dff8bb, clean_build_1 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars | 6dff8bb, clean_build_1 | met |
 
 ## Open items
 
-- The slices' port budgets are not met at the top in any copy: the top's
-  paths into and out of each slice take more of the cycle than the slice's
-  budgets give them (worst input setup -216 ps, output setup -508 ps, output
-  hold -28 ps), although timing across the boundary is met. The causes are
-  in *lightship-axi floorplan*, Layout checks.
-- Clock skew exceeds the tree builder's bounds: 15.2 ps against 15 in the
-  slice at SS, and 71.9 ps against 30 at the top at SS (33.6 ps at FF).
-- The top carries 20,442 hold buffers, about a third of its cells, mostly on
-  the slave inputs and the spine.
-- Setup margins are thin at the top (+6.7 ps at SS) and in flat timing
-  (+2.6 ps); hold in flat timing is +7.3 ps at FF.
-- The lock check of the whole runs had nothing to compare in the clean
-  checkout (no locked copy beside it); it passes in the work tree.
-- One mutant survives: a BIST start that meets the end of a run, a case the
-  specification leaves open.
-- `slice_clock_insertion` in the top's setup (134.4 ps) predates the slice
-  views with wires (206.1 ps); it feeds only the clock stage's tap report.
+- The top's `clk` skew is 30.0 ps at SS, on its 30 ps bound. Builds of the
+  closure work gave 27.1 to 38.1 ps: the tree builder stops near 22 ps before
+  routing, and some gated groups come out late after it. The bound holds in
+  this build and is not assured in the next.
+- Hold is met thinly in two places: the slice's sign-off reads +1.5 ps (mbist,
+  FF) and flat timing +2.4 ps (mbist, FF).
+- The top's timing and electrical repair adds 22,961 cells, more than its
+  synthesized logic, mostly repeaters on the W and R buses along the spine;
+  with them the top is above the estimate of about 16,000 cells. The routed
+  repair also took an HB delay cell as a slew buffer on at least one setup
+  path (the reset to `u_slice2`).
+- The trunks' double-width rule is written as taper over most of their wire,
+  so they run mostly at single width (*lightship-axi floorplan*, Clock
+  trunks).
+- The slice's `w_out_*` pins stand at its west end, beside the write FIFO,
+  so the top's W path crosses a slice's width and the W budget is 600 ps.
+- `slice_clock_insertion` in the top's setup (200.7 ps) feeds only the clock
+  stage's tap report; this build's slice reads 224.6 ps.
+- The hand-off SDC is written per mode and corner, because the mean arrival
+  moves with the corner. A plain number cannot carry the credit for the clock
+  path that a port shares with its reference register: on the layouts of
+  a6b4e23 the top's slave outputs read 0.5 ps short of hold at SS with it
+  (*lightship-axi integration notes*, Hand-off views).
+- The protocol checkers' port lists repeat the RTL's, and the broken case of
+  the gate-level BIST run uses a copy of the register file model with one
+  stuck cell.
 
 ## Building
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command: sign-off of lock, design and bench at both levels, mutants, the slice flow through global placement, equivalence of its netlist, early constraint checks of both levels, the floorplan check and the four-state reset check |
-| `make handoff` | both levels from the checkout to GDS, with the slice's LEF and per-corner Liberty views and both chain maps |
-| `make signoff` | `make handoff`, then the sign-off command at both levels, scan shift, the four-state reset check, flat timing and the final checks; it fails if any of them fails |
+| `make ci` | the test command: sign-off of lock, design and bench at both levels, mutants, the slice flow through global placement, equivalence of its netlist, early constraint checks of both levels, the floorplan check, the four-state reset check, the protocol checkers in the simulator and the broken cases of the project's own checks |
+| `make handoff` | both levels from the checkout to GDS, and every hand-off view in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode and corner, scan chain map) |
+| `make signoff` | `make handoff`, then the sign-off command at both levels, scan shift, the gate-level BIST run and its broken case, the four-state reset check, flat timing and the final checks; it fails if any of them fails (`SIGNOFF_ARGS=--release` for a release) |
 | `make flat-timing-top`, `make final-checks` | flat timing across both levels in every mode; the project's own layout checks |
+| `make sva`, `make sva-bad`, `make sva-limit` | the bench's runs with the protocol checkers bound in; each assertion failing on its broken case; the lowered stall limit |
+| `make bist-gate`, `make bist-gate-bad` | BIST of all 32 macros on the routed netlists; a stuck bit flagged on exactly its macro |
+| `make pin-order`, `make bist-map`, `make scan-map` | the generated hand-off documents, from the final DEFs |
 | `make model` | the protocol models (outside CI) |
 | `make bench` | every testbench run on the RTL |
 
@@ -94,8 +112,11 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 - `doc/plan.rst`: the plan, with floorplan, clocking, the derivation of sizes and the RTL freeze
 - `doc/interface.rst`: ports, registers and behaviour, to verify from
 - `doc/floorplan.rst`: floorplans, port budgets and grids of both levels, and the layout checks
+- `doc/budgets.rst`: the port budgets of both levels and each side's margin
+- `doc/integration.rst`: what the SoC gets and must provide, clocks, resets, modes and the hand-off views
+- `doc/pin_order_port_slice.rst`, `doc/pin_order_lightship_axi.rst`: every pin with edge, layer and location (generated)
+- `doc/bist_map.rst`, `doc/scan_map.rst`: the 32 macros and the 30 scan chains (generated)
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/protocol_model.rst`: the Murphi models of the ordering rules
-- `doc/verification.rst`: the testbench runs
-- `doc/integration.rst`: what the SoC gets and must provide
+- `doc/verification.rst`: the testbench runs, the protocol checkers and the gate-level runs
 - `runs/`: run table and records
