@@ -896,6 +896,10 @@ mutants:
    * - with the start checks at the end of a run (99b22a2)
      - 30 of 30
      - 20 of 20, 2 more proved equivalent
+   * - release 1.0 (206a854, the top's whole run in *Clean build beside the
+       locked files*)
+     - 100%
+     - 100%
 
 Coverage
 --------
@@ -915,6 +919,10 @@ once:
    * - with them
      - 99.81% (1053 of 1055)
      - 99.54% (433 of 435)
+   * - release 1.0 (206a854, the top's whole run), with the eastern request
+       registers
+     - 99.81%
+     - 99.54%
 
 Two branches are left, and no legal input reaches them:
 
