@@ -95,7 +95,9 @@ $(eval $(call handoff_level,port_slice,$(SLICE),$(SLICE_ENV),$(SLICE_SDC),))
 $(eval $(call handoff_level,lightship_axi,$(TOP),$(TOP_ENV) SLICE_LIB_TT=$(SLICE_LIB_TT),$(TOP_SDC),$(SLICE_VIEWS)))
 
 # The checks must reject constraints that still need the helper, and plain
-# constraints that read better than the mode's own.
+# constraints that read better or worse than the mode's own: the second case
+# is the top's output hold at FF from a file that drops the clock path credit.
 check-handoff-sdc-bad: scripts/handoff_sdc.py
 	! $(HANDOFF_SDC) plain tests/cases/handoff_sdc/referenced_func.sdc
+	! $(HANDOFF_SDC) compare tests/cases/handoff_sdc/top_func_FF_original.txt tests/cases/handoff_sdc/top_func_FF_no_credit.txt
 	! $(HANDOFF_SDC) compare tests/cases/handoff_sdc/func_SS_original.txt tests/cases/handoff_sdc/func_SS_optimistic.txt

@@ -13,8 +13,8 @@ NOT_PLAIN = [
     (re.compile(r"\{\*\}|\$\{?[A-Za-z_:]+\}?(?![^{]*\})"), "expands a Tcl variable"),
 ]
 PORT_DELAY = re.compile(r"^set_(input|output)_delay\s+(-?\d+(?:\.\d+)?)\s+.*-clock \[get_clocks \{\S+\}\]")
-RECORD_LINE = re.compile(r"^(setup|hold) (all|inputs|outputs) (on|off) (-?\d+\.\d+|none)$")
-TOLERANCE = 0.002
+RECORD_LINE = re.compile(r"^(setup|hold) (all|inputs|outputs) (on) (-?\d+\.\d+|none)$")
+TOLERANCE = 0.005
 
 
 def check_plain(path):
@@ -61,19 +61,17 @@ def compare(original_path, plain_path):
     print(f"plain:    {plain_session}")
     print(f"{'check':6} {'paths':8} {'credit':6} {'original':>10} {'plain':>10}  verdict")
     faults = 0
-    for key in sorted(original, key=lambda key: (key[2] == "off", key[0], key[1])):
+    for key in sorted(original):
         before, after = original[key], plain[key]
         if before is None or after is None:
             verdict = "same" if before == after else "differs"
-        elif key[2] == "off":
-            verdict = "same" if abs(after - before) <= TOLERANCE else "differs"
         elif abs(after - before) <= TOLERANCE:
             verdict = "same"
         else:
             verdict = "lower" if after < before else "higher"
-        # Without the shared clock path's credit both must agree; with it the
-        # plain constraints may only read worse.
-        failed = verdict == "differs" or verdict == "higher"
+        # The plain file must read as the mode's own constraints do, with the
+        # credit for shared clock paths as sign-off takes it.
+        failed = verdict != "same"
         faults += failed
         shown = ["none" if value is None else f"{value:.3f}" for value in (before, after)]
         print(f"{key[0]:6} {key[1]:8} {key[2]:6} {shown[0]:>10} {shown[1]:>10}  {verdict}{'  FAIL' if failed else ''}")

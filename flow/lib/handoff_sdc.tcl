@@ -24,28 +24,38 @@ if {![info exists ::env(CHECK_SDC)]} {
 }
 
 # WORST SLACKS
-# All paths, paths from the inputs and paths to the outputs. A port delay
-# that counts from a register's clock pin earns credit for the clock path it
-# shares with the launching register, which a plain number at the port
-# cannot carry, so each is also taken with that credit off.
-proc worst {ports side} {
-  set found ""
+# All paths, paths from the inputs and paths to the outputs, with the credit
+# for shared clock paths on, as sign-off takes it. Each port's slack is also
+# kept with the credit off for the plain file below.
+proc port_slacks {ports side} {
+  set slacks {}
   foreach port $ports {
     set slack [get_property $port slack_$side]
-    if {$slack ne "" && abs($slack) < 1e20 && ($found eq "" || $slack < $found)} {
-      set found $slack
+    if {$slack ne "" && abs($slack) < 1e20} {
+      dict set slacks [get_full_name $port] $slack
     }
   }
-  return [expr {$found eq "" ? "none" : [format %.3f $found]}]
+  return $slacks
 }
+
+proc worst {slacks} {
+  if {![dict size $slacks]} {
+    return none
+  }
+  return [format %.3f [tcl::mathfunc::min {*}[dict values $slacks]]]
+}
+
 set record [open $::env(SLACKS).part w]
 puts $record "session $design $::env(MODE) $corner [file tail $sdc]"
-foreach credit {on off} {
+foreach credit [expr {[info exists ::env(PLAIN_SDC)] ? {on off} : {on}}] {
   set ::sta_crpr_enabled [expr {$credit eq "on"}]
   foreach {check side} {setup max hold min} {
-    puts $record [format "%s all %s %.3f" $check $credit [worst_slack -$side]]
-    puts $record "$check inputs $credit [worst [all_inputs -no_clocks] $side]"
-    puts $record "$check outputs $credit [worst [all_outputs] $side]"
+    dict set port_slack $credit $side [port_slacks [all_outputs] $side]
+    if {$credit eq "on"} {
+      puts $record [format "%s all on %.3f" $check [worst_slack -$side]]
+      puts $record "$check inputs on [worst [port_slacks [all_inputs -no_clocks] $side]]"
+      puts $record "$check outputs on [worst [dict get $port_slack on $side]]"
+    }
   }
 }
 set ::sta_crpr_enabled 1
@@ -71,6 +81,28 @@ proc arrival {clock pin side} {
   }
   return [expr {$side eq "early" ? $early : $late}]
 }
+
+# An output's path shares its clock with the reference register down to where
+# their trees part, and sign-off takes that shared part's early-late
+# difference off. A number at the port has no clock path to share, so each
+# output's delay carries the credit of its worst path: what the port's slack
+# gains with the credit on. The port is that path's endpoint, so its slack
+# then equals the one under the mode's own constraints.
+proc credit {objects side} {
+  global port_slack
+  if {![regexp {^\[get_ports \{([^\} ]+)\}\]$} $objects -> port]} {
+    error "an output delay on more than one port: $objects"
+  }
+  if {![dict exists $port_slack on $side $port]} {
+    return 0.0
+  }
+  set gained [expr {[dict get $port_slack on $side $port] - [dict get $port_slack off $side $port]}]
+  if {$gained < -0.001} {
+    error "$port reads $gained ps worse with the credit on"
+  }
+  return [expr {max($gained, 0.0)}]
+}
+
 set written $::env(PLAIN_SDC).written
 write_sdc -digits 4 $written
 set sides {input,max late input,min early output,max early output,min late}
@@ -94,8 +126,12 @@ while {[gets $handle line] >= 0} {
     set bounds {-max -min}
   }
   foreach bound $bounds {
-    set time [arrival $clock $pin [dict get $sides $kind,[string range $bound 1 end]]]
+    set side [string range $bound 1 end]
+    set time [arrival $clock $pin [dict get $sides $kind,$side]]
     set number [expr {$value + [dict get $signs $kind] * $time}]
+    if {$kind eq "output"} {
+      set number [expr {$number + [dict get {max -1 min 1} $side] * [credit $objects $side]}]
+    }
     lappend lines [format "set_%s_delay %.4f %s %s %s" $kind $number [string trim $options] $bound $objects]
   }
   dict set references $clock $pin
@@ -109,5 +145,7 @@ puts $handle "# and takes in the clock's arrival at the register nearest the mea
 dict for {clock pin} $references {
   puts $handle [format "#   %s at %s, early %.3f and late %.3f" $clock $pin [arrival $clock $pin early] [arrival $clock $pin late]]
 }
+puts $handle "# An output's delay also carries the credit for the clock path that its worst path shares"
+puts $handle "# with that register."
 puts $handle [join $lines "\n"]
 close $handle
