@@ -319,12 +319,8 @@ def check_clocks(args):
             count, low, mean, high, early = sinks[(clock, "flops")]
             table.judge(f"slice {clock} {corner} skew ({count} flops)", f"{high - low:.1f} ps", f"at most {limit:g} ps (clock_max_skew)",
                         high - low <= limit)
-            documented = ""
-            if corner == "SS" and clock in ("clk", "cfg_clk"):
-                quoted = dict(zip(top_setup["slice_clock_insertion"].split()[::2], top_setup["slice_clock_insertion"].split()[1::2]))
-                documented = f"; top assumes {quoted[clock]}" if clock in quoted else ""
             table.row(f"slice {clock} {corner} insertion, mean", f"{mean:.1f} ps ({low:.1f}..{high:.1f})",
-                      "none given" + documented, "reported")
+                      "none given", "reported")
             if (clock, "register_files") in sinks:
                 files = sinks[(clock, "register_files")]
                 table.row(f"slice {clock} {corner} register files ahead", f"{mean - files[2]:.1f} ps", "none given (about 30)", "reported")

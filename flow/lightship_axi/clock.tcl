@@ -205,11 +205,12 @@ proc arrival {pin corner} {
   return ""
 }
 
+# The slices count at their clock pins. The final checks add each slice's own
+# insertion, measured on the routed slice.
 proc tap_arrivals {tap_nets corner} {
-  global slice_master slice_clock_insertion
+  global slice_master
   set rows {}
   foreach net $tap_nets {
-    regexp {^(.*)_tap_} [$net getName] -> port
     set top {}
     set slices {}
     foreach iterm [clock_sinks $net] {
@@ -218,7 +219,7 @@ proc tap_arrivals {tap_nets corner} {
       set time [arrival [get_pins $pin] $corner]
       if {$time eq ""} continue
       if {[[$inst getMaster] getName] eq $slice_master} {
-        lappend slices [expr {$time + [dict get $slice_clock_insertion $port]}]
+        lappend slices $time
       } else {
         lappend top $time
       }
@@ -232,7 +233,7 @@ proc tap_arrivals {tap_nets corner} {
 }
 
 proc report_taps {tap_nets corner} {
-  puts [format "%-22s %6s %9s %9s %9s %9s" tap registers top_mean slice_mean top_min top_max]
+  puts [format "%-22s %6s %9s %9s %9s %9s" tap registers top_mean slice_pin top_min top_max]
   foreach row [tap_arrivals $tap_nets $corner] {
     lassign $row name count top slice low high
     puts [format "%-22s %6d %9s %9s %9s %9s" $name $count [format_time $top] [format_time $slice] \

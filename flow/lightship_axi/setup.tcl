@@ -59,9 +59,6 @@ set clock_max_skew 30
 # The builder gets 15 ps less, as routing moved the gated branches by up to 13 ps.
 set tree_skew 15
 set clock_max_slew 50
-# Mean arrival at the slice's registers behind its clock pins at SS, measured
-# on the routed slice, for the tap report.
-set slice_clock_insertion {clk 200.7 cfg_clk 71.8}
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
