@@ -646,7 +646,7 @@ every M9 strap of the net under each of its pads, 306 points a net.
 With every slice at the power of its own sign-off run, the worst drop is
 10.4 mV (1.48%) on VDD, at the point where ``u_slice0``'s current is drawn,
 and 9.4 mV (1.34%) on VSS, within the top's 2% share (the top's whole
-sign-off run on commit a6b4e23).
+sign-off run of release 1.0, *Clean build beside the locked files*).
 
 Layout checks
 -------------

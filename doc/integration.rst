@@ -185,7 +185,7 @@ Memory BIST is entered from functional mode:
    before functional traffic, because the buffers hold test patterns.
 
 A run takes 1,289 core cycles in the top's testbench (``mbist``, in the whole
-sign-off run of commit a6b4e23).
+sign-off run of release 1.0, *Clean build beside the locked files*).
 
 Scan shift is entered with ``test_mode`` and ``scan_en`` high and
 ``mbist_en`` low. The tester drives both clock pins from one 100 MHz
@@ -283,7 +283,8 @@ committed, and each file is named after its design.
 In the top's Liberty views the delay arcs carry no on-chip variation derate,
 so the SoC's own cell derate applies to them as to any cell, while the setup
 and hold arcs hold the derates already. Timed that way, the views agreed with
-flat timing across both levels within 2.2 ps on the arcs compared. The
+flat timing across both levels within 2.7 ps on the arcs compared, on the
+release layouts (*Hand-off views on the release layouts*). The
 slice's views are written by the same script. The views are written in func
 and have no arc on ``test_mode``, ``scan_en`` and ``mbist_en``.
 
@@ -292,21 +293,42 @@ a register near the mean of the tree, which the sign-off command's helper
 finds when they are read. In the hand-off SDC that arrival is part of each
 delay, so every port delay is a plain number counted from the clock's edge at
 the port, and no file is sourced. The arrival follows the corner (at the top
-it is 660 ps late at SS and 395 ps at FF), which is why there is one file for
-each mode and corner. Before a file is kept it is read back in a session of
-its own. Its worst slacks must then equal those of the mode's own
-constraints, except on paths to outputs, which lose the credit for the clock
-path they share with the reference register and may only read lower. At the
-top, output hold at SS reads 16.3 ps with the mode's own constraints and
--0.5 ps with the plain ones. These figures come from ``make handoff-views``
-and ``make view-arcs-top`` on the layouts of commit a6b4e23 (*Top: timing
-views and plain hand-off constraints*).
+the reference register's ``clk`` arrives at 535.7 to 617.0 ps at SS and at
+338.2 to 386.1 ps at FF, early to late), which is why there is one file for
+each mode and corner.
+
+A delay counted from a register's clock pin also earns a credit. An output's
+path is launched by a register whose clock shares its tree with the reference
+register down to the point where the two part, and the timer takes the early
+and late difference of that shared part off the check. A number at the port
+has no clock path to share, so the writer reads each output's worst slack
+with the credit on and off and adds the difference to that output's delay
+(to the -min delay, and off the -max delay). The port is the endpoint of
+every path that the delay constrains, so its slack under the plain file then
+equals its slack under the mode's own constraints. The inputs' worst slacks
+read the same with the credit on and off on these layouts, so their delays
+carry none, and the read-back below would fail if one lost a credit. The
+credit belongs
+to this layout, mode and corner, as the arrival does. Without it the top's
+output hold read -7.9 ps at FF and -0.7 ps at TT on the release layouts.
+
+Before a file is kept it is read back in a session of its own, and its worst
+slacks over all paths, from the inputs and to the outputs, in setup and hold,
+must equal those of the mode's own constraints within 0.005 ps. On the
+release layouts all 18 files of both levels read the same. The worst port
+slacks are 39.4 ps setup and 6.4 ps hold at the top (inputs at SS, outputs at
+FF) and 50.2 ps setup and 4.5 ps hold at the slice (outputs at SS and inputs
+at FF, both in mbist). A file that drops the credit is rejected (``make
+check-handoff-sdc-bad``). These figures, and the views' arcs against flat
+timing, come from ``make handoff-views`` and ``make view-arcs-top`` on the
+release layouts (*Hand-off views on the release layouts*).
 
 Four documents are written by scripts from the final layouts, the chain maps
 and the RTL, and are committed with them: *lightship-axi pin order,
 lightship_axi* and *lightship-axi pin order, port_slice* (``make
 pin-order``), *lightship-axi BIST map* (``make bist-map``) and
 *lightship-axi scan map* (``make scan-map``). The copies in the repository
-were written from the layouts of commit a6b4e23. Each names the digest of
-every file it was read from, and must be written again after the top's final
-run.
+were written from the release layouts, whose final DEFs have the SHA-256
+digests ``b0898bc593c00c23`` (top) and ``7e0cb6daeb249c98`` (slice). Each
+names the digest of every file it was read from, and must be written again
+whenever a layout changes.

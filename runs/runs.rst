@@ -220,6 +220,16 @@ is an estimate.
      - 7,889
      - 6dff8bb, RTL frozen at 615c0ba
      - clean_build_1
+   * - both levels, clean build of 58e33e0
+     - hand-off views, final checks, flat timing; final DEFs those of release 1.0
+     - 40.1, flat
+     - 0
+     - 2.4, flat
+     - not read
+     - not read
+     - 3,670 and 7,889
+     - 58e33e0, RTL frozen at 615c0ba
+     - lightship_axi_views_2
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.
