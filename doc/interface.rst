@@ -103,7 +103,8 @@ rules. The masters must keep the AXI4 rules as well: a burst does not cross a
 AW order. The block does not check these rules. Where a master breaks one (a SIZE wider
 than the bus, a WRAP of another length, a burst across 4 KB), the data and
 responses are undefined, but the port does not hang: every burst still gets
-its responses.
+its responses. The requests issued for a SIZE wider than the bus are given
+under Bursts and subbursts.
 
 Bursts and subbursts
 ~~~~~~~~~~~~~~~~~~~~
@@ -132,6 +133,13 @@ an INCR burst may be unaligned, the others are aligned to the size.
 
 Every subburst of one burst is issued before any subburst of the next burst
 in the same direction of the same port, and subbursts leave in address order.
+
+A SIZE wider than the bus (5 to 7) is split by the same rules with
+``2**size`` bytes a beat, and the exclusive limits are judged on those bytes
+too. An exclusive burst of SIZE 6 with more than two beats, or of SIZE 7 with
+more than one, is therefore split and sent with LOCK low. A SIZE 7 beat is
+wider than a line, so an INCR burst of SIZE 7 goes out as one-beat
+subbursts, of which only the first has a defined address.
 
 Read responses
 ~~~~~~~~~~~~~~
@@ -359,7 +367,10 @@ Slice registers (node N = slice N)
 Macros 0 and 1 hold bits 63:0 and 127:64 of the write data buffer, macros 2
 and 3 those of the read data buffer. Status registers show core-domain values
 that reach the ring side within 20 ``cfg_clk`` cycles. A write of any value to
-STALL_STATUS clears all its fields.
+STALL_STATUS clears all its fields. No status value crosses while the core
+domain is in reset, so after a ring reset that ends while the core is held
+in reset, STALL_STATUS and BIST_STATUS read their reset values until the core
+leaves reset.
 
 Top registers (node 8)
 ~~~~~~~~~~~~~~~~~~~~~~
