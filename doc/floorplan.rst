@@ -524,7 +524,9 @@ branches by up to 13 ps after the tree was built. It still adds a few buffers
 on the trunk's branches where the sinks behind a tap call for them. Each
 lockup latch then moves to the nearest leaf net of free-running flops on its
 own clock, because the builder left it on a leaf of its own, up to 25 ps
-ahead of the flops.
+ahead of the flops. The clock stage's tap report gives the slices' arrival
+at their clock pins alone. The slice's own insertion is read from the routed
+slice by the final checks, which add it to each copy (*Layout checks*).
 
 Top scan chains
 ~~~~~~~~~~~~~~~
