@@ -984,9 +984,10 @@ the error in entry 0, returned 30 cycles before the other fifteen B, so the
 carry is nonzero while entry 15 is valid and not being allocated.
 
 The mutation checks of both levels were then repeated side by side with the
-new bench, on e814ce9 with these tests added (the commit that adds them).
-Each drew the same mutants as its release run, and every run of the bench
-passed with no mutant selected.
+new bench, on e814ce9 with these tests added, before their two write-table
+steps were merged into one task. Each drew the same mutants as its release
+run, and every run of the bench passed with no mutant selected. The whole
+sign-off runs of release 1.0.1 (0a954ce, *Release 1.0.1*) drew them again.
 
 .. list-table::
    :header-rows: 1
@@ -994,17 +995,22 @@ passed with no mutant selected.
    * - Level and draw
      - Release 1.0
      - With these tests
+     - Release 1.0.1
    * - slice, all modules (bar 26 of 30)
      - 28 of 30, 1 more proved equivalent
+     - 30 of 30, 1 more proved equivalent
      - 30 of 30, 1 more proved equivalent
    * - slice, control logic (bar 14 of 20)
      - 19 of 20, 2 more proved equivalent
      - 20 of 20, 2 more proved equivalent
+     - 20 of 20, 2 more proved equivalent
    * - top, all modules (bar 26 of 30)
      - 100%
      - 30 of 30
+     - 30 of 30
    * - top, control logic (bar 14 of 20)
      - 100%
+     - 20 of 20, 2 more proved equivalent
      - 20 of 20, 2 more proved equivalent
 
 Coverage

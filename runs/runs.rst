@@ -230,6 +230,16 @@ is an estimate.
      - 3,670 and 7,889
      - 58e33e0, RTL frozen at 615c0ba
      - lightship_axi_views_2
+   * - both levels, release 1.0.1, clean build of 0a954ce
+     - whole sign-off with the release bars, SIGNOFF PASS at both levels
+     - 75.7 slice, 43.1 top, 40.1 flat
+     - 0
+     - 1.5 slice, 9.7 top, 2.4 flat
+     - not read
+     - 0
+     - 3,670 and 7,889
+     - 0a954ce, RTL frozen at 615c0ba
+     - release_1_0_1
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.
