@@ -308,9 +308,9 @@ every path that the delay constrains, so its slack under the plain file then
 equals its slack under the mode's own constraints. The inputs' worst slacks
 read the same with the credit on and off on these layouts, so their delays
 carry none, and the read-back below would fail if one lost a credit. The
-credit belongs
-to this layout, mode and corner, as the arrival does. Without it the top's
-output hold read -7.9 ps at FF and -0.7 ps at TT on the release layouts.
+credit belongs to this layout, mode and corner, as the arrival does. Without
+it, in the files of release 1.0, the top's output hold read -7.9 ps at FF and
+-0.7 ps at TT on the release layouts.
 
 Before a file is kept it is read back in a session of its own, and its worst
 slacks over all paths, from the inputs and to the outputs, in setup and hold,
