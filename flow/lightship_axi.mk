@@ -8,7 +8,7 @@ SLICE_LIB_SS ?= $(SLICE)/abstract/port_slice_SS.lib
 SLICE_LIB_FF ?= $(SLICE)/abstract/port_slice_FF.lib
 SLICE_GDS ?= $(SLICE)/port_slice.gds
 TOP_FLOW := flow/lightship_axi/setup.tcl flow/lightship_axi/session.tcl flow/lib/session.tcl flow/lib/libraries.tcl \
-  flow/lib/save.tcl flow/lib/reports.tcl
+  flow/lib/save.tcl flow/lib/reports.tcl $(NOISE_CURES_HOOK)
 TOP_ENV := LEVEL=lightship_axi BUILD_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FUNC_SDC) \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS) SLICE_LIB_FF=$(SLICE_LIB_FF)
 
@@ -30,14 +30,20 @@ $(TOP)/2_scan.odb: $(TOP)/1_floorplan.odb $(call content,flow/lib/scan_swap.tcl)
 	$(TOP_ENV) $(PNR) flow/lib/scan_swap.tcl > $(TOP)/2_scan.log 2>&1 || { tail -20 $(TOP)/2_scan.log; exit 1; }
 
 # Port buffers, then global placement.
-$(TOP)/3_global.odb: $(TOP)/2_scan.odb $(call content,flow/lightship_axi/place.tcl) $(call content,flow/lightship_axi/fence.tcl)
+$(TOP)/3_global.odb: $(TOP)/2_scan.odb $(call content,flow/lightship_axi/place.tcl) $(call content,flow/lightship_axi/fence.tcl) \
+  $(call content,flow/lightship_axi/spine.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/place.tcl > $(TOP)/3_global.log 2>&1 || { tail -20 $(TOP)/3_global.log; exit 1; }
 
 # Chains are stitched by location once the flops have their places.
 $(TOP)/3_stitch.odb: $(TOP)/3_global.odb $(call content,flow/lightship_axi/scan_stitch.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/scan_stitch.tcl > $(TOP)/3_stitch.log 2>&1 || { tail -20 $(TOP)/3_stitch.log; exit 1; }
 
-$(TOP)/4_repair.odb: $(TOP)/3_stitch.odb $(call content,flow/lightship_axi/repair.tcl)
+# The bus plan's repeaters, then the stock repair for what is left.
+$(TOP)/3_repeaters.odb: $(TOP)/3_stitch.odb $(call content,flow/lightship_axi/repeaters.tcl) \
+  $(call content,flow/lightship_axi/spine.tcl) $(call content,$(NET_LAYERS_HOOK))
+	$(TOP_ENV) $(PNR) flow/lightship_axi/repeaters.tcl > $(TOP)/3_repeaters.log 2>&1 || { tail -20 $(TOP)/3_repeaters.log; exit 1; }
+
+$(TOP)/4_repair.odb: $(TOP)/3_repeaters.odb $(call content,flow/lightship_axi/repair.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/repair.tcl > $(TOP)/4_repair.log 2>&1 || { tail -20 $(TOP)/4_repair.log; exit 1; }
 
 $(TOP)/5_detail.odb: $(TOP)/4_repair.odb $(call content,flow/lightship_axi/detail_place.tcl)
@@ -45,15 +51,17 @@ $(TOP)/5_detail.odb: $(TOP)/4_repair.odb $(call content,flow/lightship_axi/detai
 
 # CLOCK TREE
 # Trunks along the spine with a tap at each column, then the repair behind them.
-$(TOP)/6_clock.odb: $(TOP)/5_detail.odb $(call content,flow/lightship_axi/clock.tcl) $(call content,$(CLOCK_TREE_HOOK))
+$(TOP)/6_clock.odb: $(TOP)/5_detail.odb $(call content,flow/lightship_axi/clock.tcl) $(call content,$(CLOCK_TREE_HOOK)) \
+  $(call content,flow/lightship_axi/clock_groups.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/clock.tcl > $(TOP)/6_clock.log 2>&1 || { tail -20 $(TOP)/6_clock.log; exit 1; }
 
 # ROUTING
 $(TOP)/7_global_route.odb: $(TOP)/6_clock.odb $(call content,flow/lightship_axi/global_route.tcl) \
-  $(call content,flow/lightship_axi/spine.tcl)
+  $(call content,flow/lightship_axi/spine.tcl) $(call content,flow/lightship_axi/clock_groups.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/global_route.tcl > $(TOP)/7_global_route.log 2>&1 || { tail -20 $(TOP)/7_global_route.log; exit 1; }
 
-$(TOP)/8_route.odb: $(TOP)/7_global_route.odb $(call content,flow/lightship_axi/route.tcl) $(call content,$(ROUTED_REPAIR_HOOK))
+$(TOP)/8_route.odb: $(TOP)/7_global_route.odb $(call content,flow/lightship_axi/route.tcl) $(call content,$(ROUTED_REPAIR_HOOK)) \
+  $(call content,flow/lightship_axi/clock_groups.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/route.tcl > $(TOP)/8_route.log 2>&1 || { tail -20 $(TOP)/8_route.log; exit 1; }
 
 $(TOP)/9_final.odb: $(TOP)/8_route.odb $(call content,flow/lightship_axi/final.tcl)

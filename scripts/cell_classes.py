@@ -11,7 +11,8 @@ NAMES = [
     ("hold repair", re.compile(r"^hold\d+$")),
     ("clock tree", re.compile(r"^(clkbuf_|clk_(feed|root|pair|east|tap|trunk)|cfg_clk_(feed|root|pair|east|tap|trunk))")),
     ("port buffers", re.compile(r"^(input|output)\d+$|^input_")),
-    ("timing and electrical repair", re.compile(r"^(rebuffer|load_slew|max_length|remap|split|wire|clone|fanout|gate_clone)\d*")),
+    ("planned repeaters", re.compile(r"^bus_repeater_\d+$")),
+    ("timing and electrical repair", re.compile(r"^(rebuffer|load_slew|max_cap|max_length|remap|split|wire|clone|fanout|gate_clone)\d*")),
     ("scan lockup latches", re.compile(r"^scan_lockup_\d+$")),
 ]
 
@@ -46,7 +47,7 @@ def main():
     parser.add_argument("defs", nargs="+", help="LABEL=PATH of each routed DEF")
     parser.add_argument("--blocks", nargs="*", default=["port_slice", "fakeregfile_64x64"])
     args = parser.parse_args()
-    order = ["synthesized logic", "hold repair", "timing and electrical repair", "port buffers", "clock tree",
+    order = ["synthesized logic", "hold repair", "planned repeaters", "timing and electrical repair", "port buffers", "clock tree",
              "scan lockup latches", "blocks and macros", "taps and fill"]
     counts = {}
     for item in args.defs:

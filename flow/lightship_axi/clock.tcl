@@ -248,6 +248,8 @@ proc format_time {value} {
 report_taps [concat $clock_taps $ring_taps] SS
 report_clock_latency -include_internal_latency
 foreach row [cts::measure -by_clock] { puts "clock: $row" }
+source flow/lightship_axi/clock_groups.tcl
+report_clock_groups $build/6_tree_clock.rpt
 save_stage 6_tree
 
 # PORT BUDGETS BEHIND THE TREE

@@ -29,5 +29,7 @@ check_placement -verbose
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+source flow/lightship_axi/clock_groups.tcl
+report_clock_groups $build/7_global_route_clock.rpt
 report_stage 7_global_route
 save_stage 7_global_route

@@ -16,24 +16,14 @@ foreach name $case_ports {
 
 # MASTER PORT FENCES
 source flow/lightship_axi/fence.tcl
+source flow/lightship_axi/spine.tcl
 set block [ord::get_db_block]
 set east_column 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { set east_column [expr {max($east_column, [[$inst getBBox] xMax])}] }
 }
-set spine_low 0
-set spine_high [[$block getDieArea] yMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  if {[$inst getOrient] eq "MX"} {
-    set spine_low [expr {max($spine_low, [[$inst getBBox] yMax])}]
-  } else {
-    set spine_high [expr {min($spine_high, [[$inst getBBox] yMin])}]
-  }
-}
 set dbu [$block getDbUnitsPerMicron]
-set spine_low [expr {$spine_low / double($dbu)}]
-set spine_high [expr {$spine_high / double($dbu)}]
+lassign [spine_bounds] spine_low spine_high
 fence_master_port [list \
   [list w_output {u_w_output.* u_w_scheduler.space*} 0 1e6] \
   [list return {u_return.* u_aw_arbiter.u_output.* u_ar_arbiter.u_output.*} $spine_low $spine_high]] \
@@ -87,7 +77,7 @@ foreach {low high} [list $spine_low [expr {$spine_low + 2.16}] [expr {$spine_hig
 # The legalizer keeps every other cell out of a fence, which drove the port
 # buffers and the W skid's control out of the east end, so the fences guide
 # global placement alone and go again after it.
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

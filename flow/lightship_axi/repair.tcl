@@ -1,4 +1,4 @@
-set stage_in 3_stitch
+set stage_in 3_repeaters
 source flow/lightship_axi/session.tcl
 source flow/lib/save.tcl
 source flow/lib/reports.tcl

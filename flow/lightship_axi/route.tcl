@@ -16,10 +16,19 @@ detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
 # input by up to 45 ps against the global route's estimate, so hold is
 # repaired again on extracted parasitics and the changed nets routed anew.
 set routed_hold_margin $hold_margin
-# Hold takes the delay cells too, which give the buffers' delay in a third
-# of the cells.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The delay cells (HB*) stay barred: the routed repair also mends slew and
+# setup, and release 1.0 took one as a slew buffer on a reset path.
 source $::env(TOOL_HOOKS)/routed_repair.tcl
 check_antennas -report_file $build/8_route_antenna.rpt
+
+# CLOCK ON EXTRACTED WIRES
+# The groups' arrivals on the routed clock.
+source flow/lightship_axi/clock_groups.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/8_route.spef
+read_spef $build/8_route.spef
+report_clock_groups $build/8_route_clock.rpt
+report_worst_slack -max
+report_worst_slack -min
 
 save_stage 8_route

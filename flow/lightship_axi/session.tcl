@@ -7,6 +7,9 @@ dict for {corner view} $slice_views {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Repairs buffer for the project's limits alone, not for crosstalk cures.
+source $::env(TOOL_HOOKS)/noise_cures.tcl
+
 # The platform gives M8 and M9 no resistance, which stops the drop analysis;
 # these are the extraction rules' figures.
 set_layer_rc -layer M8 -resistance 8.4e-3

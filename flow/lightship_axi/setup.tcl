@@ -39,6 +39,19 @@ set hold_margin 5
 set port_buffer BUFx2_ASAP7_75t_L
 set case_ports {test_mode scan_en mbist_en}
 
+# BUS REPEATERS
+# The bus plan (floorplan note, Spine buses): a BUFx4f at most every 150 um
+# of a bus, and one beside each weaker driver that reaches further than
+# 90 um; they stand at least 2.7 um inside the spine's edges, and the buses
+# keep to M4 to M7.
+set repeater_cell BUFx4f_ASAP7_75t_L
+set repeater_stage 130.0
+set repeater_edge 2.7
+set weak_reach 70.0
+set bus_fanout 16
+set tree_fanout 32
+set bus_layers M4-M7
+
 # SCAN
 # First stages of synchronizers stay plain flops (the wrapper names them meta).
 # The slices take scan_in[23:0], so the top's own chains start at 24.

@@ -1,3 +1,21 @@
+# SPINE BOUNDS
+# The spine's lower and upper edge in um, between the slices' rows.
+proc spine_bounds {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spine_low 0
+  set spine_high [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[$inst getOrient] eq "MX"} {
+      set spine_low [expr {max($spine_low, [[$inst getBBox] yMax])}]
+    } else {
+      set spine_high [expr {min($spine_high, [[$inst getBBox] yMin])}]
+    }
+  }
+  list [expr {$spine_low / double($dbu)}] [expr {$spine_high / double($dbu)}]
+}
+
 # SPINE CROSSINGS
 # Along the spine, every 20 um: the nets whose guides cross that x on each
 # horizontal layer, against three quarters of the layer's tracks in the spine.

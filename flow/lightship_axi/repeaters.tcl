@@ -1,0 +1,259 @@
+set stage_in 3_stitch
+source flow/lightship_axi/session.tcl
+source flow/lib/save.tcl
+source flow/lib/reports.tcl
+source flow/lightship_axi/spine.tcl
+
+# PLANNED BUS REPEATERS
+# The spine's buses get the repeaters of the bus plan (floorplan note, *Spine
+# buses*) before any stock repair: a repeater_cell every repeater_stage um at
+# most along each bus, in the spine's rows, and the bus held to its layers.
+# The stock repair then sizes drivers and mends what is left.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine [spine_bounds]
+set spine_low [lindex $spine 0]
+set spine_high [lindex $spine 1]
+set row_low [expr {$spine_low + $repeater_edge}]
+set row_high [expr {$spine_high - $repeater_edge}]
+set repeater_master [[ord::get_db] findMaster $repeater_cell]
+
+# BUS NETS
+# A bus net is found by its pins: a signal net of at most bus_fanout sinks
+# whose sinks lie further than one stage from its driver. Nets of more sinks
+# (resets, enables, test pins) get fanout trees from the stock repair. Each is named after the bus of its ends: the
+# slice pin, station or master port register that it reaches, directly or
+# through one gate.
+proc pin_xy {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+proc bus_of_name {inst pin} {
+  if {[[$inst getMaster] isBlock]} {
+    foreach {pattern bus} {ar_* AR aw_req* AW aw_credit AW w_out* W w_release W r_in* R b_in* B cfg_* ring
+      mbist_* BIST scan_* scan rst_n reset} {
+      if {[string match $pattern $pin]} { return $bus }
+    }
+    return other
+  }
+  set name [$inst getName]
+  foreach {pattern bus} {*ar_data* AR *ar_out* AR *ar_credit* AR *u_ar_* AR *aw_data* AW *aw_out* AW *aw_credit* AW
+    *u_aw_* AW *w_east* W *u_w_* W *w_release* W *r_out* R *b_out* B *mbist* BIST *ring* ring *reset* reset} {
+    if {[string match $pattern $name]} { return $bus }
+  }
+  return ""
+}
+
+proc bus_of_net {net} {
+  set guess ""
+  foreach iterm [$net getITerms] {
+    set bus [bus_of_name [$iterm getInst] [[$iterm getMTerm] getName]]
+    if {$bus ne ""} { return $bus }
+  }
+  # One gate further: the gate's other nets.
+  foreach iterm [$net getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      set far [$other getNet]
+      if {$far eq "NULL" || $far eq $net || [$far isSpecial]} continue
+      if {[$far getSigType] ne "SIGNAL"} continue
+      foreach iterm2 [$far getITerms] {
+        set bus [bus_of_name [$iterm2 getInst] [[$iterm2 getMTerm] getName]]
+        if {$bus ne ""} { return $bus }
+      }
+    }
+  }
+  return other
+}
+
+set bus_nets {}
+set fanout_nets 0
+set fanout_forecast 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  # FANOUT TREES
+  # Nets of more than bus_fanout sinks are left to the stock repair, which
+  # builds their trees; the plan forecasts a buffer for every tree_fanout
+  # sinks beyond the first group.
+  set loads [llength [$net getITerms]]
+  if {$loads - 1 > $bus_fanout} {
+    incr fanout_nets
+    incr fanout_forecast [expr {int(ceil(($loads - 1) / double($tree_fanout))) - 1}]
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $sinks] || [llength $sinks] > $bus_fanout} continue
+  if {[[[$driver getInst] getMaster] getType] ne "CORE" && ![[[$driver getInst] getMaster] isBlock]} continue
+  lassign [pin_xy $driver] xd yd
+  set reach 0
+  set placed {}
+  foreach sink $sinks {
+    lassign [pin_xy $sink] xs ys
+    lappend placed [list $sink $xs $ys]
+    set reach [expr {max($reach, abs($xs - $xd) + abs($ys - $yd))}]
+  }
+  if {$reach <= min($repeater_stage, $weak_reach)} continue
+  lappend bus_nets [list $net $driver $xd $yd $placed]
+}
+
+# CHAINS
+# The sinks on each side of the driver form a chain along the spine. With n
+# repeaters on a side, they stand evenly at (k / (n + 1)) of the way to the
+# farthest sink, k = 1..n, at the sinks' mean height within the spine's rows;
+# each sink hangs on the stage whose span holds it.
+proc legal_y {y} {
+  global row_low row_high
+  expr {min(max($y, $row_low), $row_high)}
+}
+
+# A driver weaker than the repeater (a flop, a gate of drive 1 to 3, a slice
+# pin with its 23 fF limit) reaches weak_reach um at most: beyond that it is
+# made stronger, or a repeater stands beside it and drives the net.
+proc strong {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {![$master isBlock] && [regexp {x([4-9]|[1-9][0-9])f?_ASAP7} [$master getName]]}
+}
+
+# A weak gate or flop is first given the smallest size of its kind with a
+# drive of 4 or more; a slice pin, or a cell with no such size, gets the
+# repeater beside it.
+proc stronger {iterm} {
+  global sized
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 0 }
+  if {![regexp {^(.*)x([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_.*)$} [$master getName] -> base drive fraction fast suffix]} {
+    return 0
+  }
+  foreach size {4 5 6 8} {
+    foreach variant [list x$size x${size}f] {
+      set candidate [[ord::get_db] findMaster $base$variant$suffix]
+      if {$candidate ne "NULL" && [$candidate getWidth] > 0} {
+        replace_cell [$inst getName] [$candidate getName]
+        incr sized
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc add_repeater {net x y bus} {
+  global block repeater_master dbu count per_bus touched
+  set name [format "bus_repeater_%d" $count]
+  set inst [odb::dbInst_create $block $repeater_master $name]
+  set out [odb::dbNet_create $block [format "bus_net_%d" $count]]
+  incr count
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round([legal_y $y] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend touched $out
+  dict incr per_bus $bus
+  return $out
+}
+
+set count 0
+set launched 0
+set sized 0
+set per_bus [dict create]
+set touched {}
+foreach entry $bus_nets {
+  lassign $entry net driver xd yd placed
+  set bus [bus_of_net $net]
+  lappend touched $net
+  set reach 0.0
+  foreach item $placed {
+    lassign $item sink xs ys
+    set reach [expr {max($reach, abs($xs - $xd) + abs($ys - $yd))}]
+  }
+  if {![strong $driver] && $reach > $weak_reach && ![stronger $driver]} {
+    set launch [add_repeater $net $xd $yd $bus]
+    incr launched
+    foreach item $placed {
+      set sink [lindex $item 0]
+      $sink disconnect
+      $sink connect $launch
+    }
+    set net $launch
+  }
+  foreach side {west east} {
+    set group [lmap item $placed {
+      lassign $item sink xs ys
+      if {($side eq "west") != ($xs < $xd)} continue
+      set item
+    }]
+    if {![llength $group]} continue
+    set reach 0.0
+    set reach_x 0.0
+    set y_sum 0.0
+    foreach item $group {
+      lassign $item sink xs ys
+      set reach [expr {max($reach, abs($xs - $xd) + abs($ys - $yd))}]
+      set reach_x [expr {max($reach_x, abs($xs - $xd))}]
+      set y_sum [expr {$y_sum + $ys}]
+    }
+    set repeaters [expr {int(ceil($reach / $repeater_stage)) - 1}]
+    if {$repeaters < 1 || $reach_x < $repeater_stage / 2.0} continue
+    set step [expr {$reach_x / ($repeaters + 1)}]
+    set sign [expr {$side eq "west" ? -1 : 1}]
+    set y [expr {$y_sum / [llength $group]}]
+    set stage_nets [list $net]
+    for {set k 1} {$k <= $repeaters} {incr k} {
+      lappend stage_nets [add_repeater [lindex $stage_nets end] [expr {$xd + $sign * $k * $step}] $y $bus]
+    }
+    foreach item $group {
+      lassign $item sink xs ys
+      set stage [expr {min($repeaters, int(abs($xs - $xd) / $step))}]
+      if {$stage == 0} continue
+      $sink disconnect
+      $sink connect [lindex $stage_nets $stage]
+    }
+  }
+}
+
+# LAYERS
+# Every bus net, the planned stages' own nets among them, stays on the bus
+# layers; ways into pins may leave them.
+source $::env(TOOL_HOOKS)/net_layers.tcl
+hold_net_layers $touched $bus_layers
+
+# ROWS
+# The repeaters are legalized into the spine's rows near their planned places,
+# and keep their cell through the stock repair.
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match bus_repeater_* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+
+set out [open $build/3_repeaters_plan.rpt w]
+puts $out [format "bus_nets %d" [llength $bus_nets]]
+puts $out [format "repeaters %d" $count]
+puts $out [format "launch_repeaters %d" $launched]
+puts $out [format "sized_drivers %d" $sized]
+puts $out [format "fanout_nets %d" $fanout_nets]
+puts $out [format "fanout_forecast %d" $fanout_forecast]
+puts $out [format "plan_total %d" [expr {$count + $fanout_forecast}]]
+dict for {bus n} $per_bus {
+  puts $out [format "bus %s %d" $bus $n]
+}
+close $out
+puts "planned repeaters: $count on [llength $bus_nets] bus nets ([join [dict values $per_bus] { }])"
+estimate_parasitics -placement
+report_stage 3_repeaters
+save_stage 3_repeaters
