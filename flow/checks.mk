@@ -94,3 +94,16 @@ final-checks-bad: scripts/final_checks.py
 	  if [ $$code -eq $$expected ]; then echo "rejected as expected: $$*"; \
 	  else echo "NOT rejected (exit $$code, wanted $$expected): $$*"; status=1; fi; echo; \
 	done; exit $$status
+
+# BUS NETS
+# Transition on the nets of the planned repeaters, and the slack of the paths
+# through them, for the bus plan's record; reported, not judged.
+.PHONY: bus-nets-top
+bus-nets-top: $(CHECKS_OUT)/lightship_axi_bus_SS.txt $(CHECKS_OUT)/lightship_axi_bus_FF.txt
+	cat $^
+
+$(CHECKS_OUT)/lightship_axi_bus_%.txt: $(TOP)/9_final.odb $(call content,flow/checks/bus_nets.tcl) $(call content,$(CHECK_TCL))
+	mkdir -p $(CHECKS_OUT)
+	$(TOP_ENV) MODE=func CHECK_CORNER=$* THREADS=$(THREADS) CHECK_REPORT=$@.part $(PNR) flow/checks/bus_nets.tcl \
+	  > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	mv $@.part $@
