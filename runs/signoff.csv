@@ -9,7 +9,7 @@ lightship_axi,bench_roundtrip_write_gbytes_per_s,17.602
 lightship_axi,bench_singlebeat_read_requests_per_cycle,1
 lightship_axi,bench_singlebeat_write_requests_per_cycle,1
 lightship_axi,bench_write_gbytes_per_s,17.602
-lightship_axi,cell_area_um2,7889.14
+lightship_axi,cell_area_um2,6473.11
 lightship_axi,core_area_um2,114056
 lightship_axi,die_area_um2,114970
 lightship_axi,excepted_endpoints,138
@@ -17,7 +17,7 @@ lightship_axi,exceptions,19
 lightship_axi,hold_slack_ns,0.009705
 lightship_axi,max_delays_ns,0.909
 lightship_axi,period_ns,0.909
-lightship_axi,power_mw,330.632
+lightship_axi,power_mw,330.009
 lightship_axi,setup_slack_ns,0.043129
 lightship_axi,synth_cells,21594
 lightship_axi,timed_endpoints,85801
