@@ -217,3 +217,124 @@ form.
        still once a burst (615c0ba).
      - ``make sva-limit`` passes on 615c0ba; the sign-off bench passes every
        run at both levels and every checker run of ``make sva`` passes.
+
+Spine bus plan
+--------------
+
+The bus plan (*lightship-axi floorplan*, Spine buses) was checked against the
+budgets by a review that had only the requirements, the specification and the
+plan, and no layout. Its findings are kept in the same form; the measured
+figures are from the routed top of commit 002118e (*Top: planned bus
+repeaters*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The plan counted about 1,300 bus bits at the east end's mouth against
+       1,831 derated M4 and M6 tracks. Its own rows add up to about 1,450,
+       each column's own W and requests (564 bits) run beside them up to
+       1,740 at the mouth, and the M6 power pairs and trunks take about 100
+       tracks: 82 to 99% of M4 and M6.
+     - high
+     - The plan's count corrected. No layout change, since the routed
+       layout shows room.
+     - global route of 002118e: at most 1,690 nets across the spine at
+       x = 490 um (M2 536, M4 830, M6 445), 5 tracks of overflow, closed by
+       detailed routing with no violation; sign-off ``drc`` in the release
+       run
+   * - DR-19
+     - Request runs reach about 209 um with the fence and the spine's
+       height, not 150, and W runs 252 um to a station and 322 um from
+       column 3 into the east end; the plan's 200 and 260 ps are half of what
+       the slice budgets' margins show in use (371 of 420, 533 of 600 ps).
+     - medium
+     - The plan's rows corrected. No fence moved.
+     - ``make final-checks`` on 002118e: every copy's output setup margin is
+       positive, the least 5.7 ps (``u_slice7``, ``s_axi_rdata[125]``, the
+       slave side); request and W margins lie above it
+   * - DR-20
+     - The segment from station 2 to the arbiters holds the queue bypass,
+       the round robin and the grant multiplexer as well as up to 300 um of
+       wire: about 815 of 909 ps, not 300.
+     - medium
+     - The plan's row corrected.
+     - the router's final report on 002118e: the five worst setup endpoints
+       (+41.0 ps and up, SS) are in the W output and scheduler, not behind
+       the arbiters; paths through a planned repeater have at least
+       +97.3 ps (``make bus-nets-top``)
+   * - DR-21
+     - A stage's length is counted along the spine from its driver to its
+       farthest sink; branches to slice pins on both spine edges and the
+       height between a launch repeater and the chain are left out, so one
+       stage can hold 164 to 203 um of wire and a far-end transition near
+       260 to 340 ps.
+     - medium
+     - Open: count the height and the branches in the stage spacing.
+     - ``make bus-nets-top`` on 002118e: worst transition on a planned
+       repeater's net 216.4 ps at SS (a ring link whose launch stage is
+       164 um), under Liberty's 320 ps; sign-off ``electrical`` in the
+       release run
+   * - DR-22
+     - Repeaters go only into the spine's rows; a bus stage that the router
+       sends through a channel and an edge row, or into the east end's
+       corners, grows past its reach, and the edge rows are open to any cell
+       but their last 20 um.
+     - medium
+     - None in this layout: buses are held to M4 to M7, which pass over the
+       slices only on M7 across.
+     - the same transition figure (216.4 ps worst) and the sign-off
+       ``electrical`` check
+   * - DR-23
+     - The 16-sink cut leaves out nets such as the W bits into the skid's
+       28 entries, and one buffer for 32 sinks is a guess at the fanout
+       trees.
+     - low
+     - Such nets go to the stock repair, which runs on every net after the
+       stage; the forecast is kept as a forecast.
+     - stock repair after the stage: 931 cells against 1,065 forecast; W
+       paths into the skid have setup slack (router's report)
+   * - DR-24
+     - A weak driver whose farthest sink is under 70 um can still break
+       320 ps with many sinks near by.
+     - low
+     - The plan now says that the stock repair runs on every net after the
+       stage, with only the planned repeaters kept from it.
+     - sign-off ``electrical`` in the release run
+   * - DR-25
+     - Nothing bounds how far the legalizer moves a planned repeater, and a
+       kept repeater cannot be resized.
+     - low
+     - Open: report each repeater's move in the stage.
+     - not measured; the worst transition above bounds its effect in this
+       layout
+   * - DR-26
+     - The hold argument assumed 10 ps of skew between station groups; the
+       floorplan measured 23.7 ps at FF.
+     - low
+     - Hold is repaired on extracted wires after routing, as before.
+     - ``make bus-nets-top``: hold through a planned repeater +28.8 ps at FF;
+       flat hold +6.5 ps (func) and +2.4 ps (mbist) at FF
+   * - DR-27
+     - The ring's budgets (2,000 ps at each end of a 5,000 ps period) leave
+       a slice-to-slice link only by what the slices use inside today.
+     - low
+     - None: the slice's budgets stay with its locked layout.
+     - flat timing of 002118e on ``cfg_clk`` in every mode (met)
+   * - DR-28
+     - Credits and W releases from the east end to slices 3 and 7 run up to
+       280 um, about 370 of their 400 ps, and the plan had no row for them.
+     - low
+     - The plan's row added.
+     - ``make final-checks`` on 002118e: input setup margins of ``u_slice3``
+       and ``u_slice7`` at least 64.9 ps
+
+The review also found four slips of arithmetic or wording in the plan (the
+delay at 214 um, the reach of ``BUFx2``, two figures for the station gate,
+the trunk on a power pair), which are corrected or taken up there.

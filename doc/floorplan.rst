@@ -376,6 +376,266 @@ either side are kept free in global placement. One track over the router's
 reserve of a quarter is left on one edge, which still has free tracks, and
 the detailed route closes without violations.
 
+Spine buses
+~~~~~~~~~~~
+
+Every long wire of the top runs along the spine between registers. The
+stations stand at the column boundaries (x = 167.4, 336.7 and 506.1 um) and
+the master port's registers in the east end. A slice's spine-side pins sit on
+its spine edge, at these offsets from the slice's west edge: ``w_out_*`` 1 to
+43 um, ``aw_req_*`` 44 to 63, the ring and test pins 64 to 77, ``ar_req_*``
+77 to 96, ``b_in_*`` 97 to 100 and ``r_in_*`` 101 to 141 um.
+
+.. list-table:: Buses along the spine
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Runs between registers
+     - Bits across the spine just east of station 0, 1, 2 and at the east end
+   * - AR, AW requests (each)
+     - 68 a slice
+     - slice pin to its column's station, 70 to 150 um with the spine's
+       height; station to station, 169 um; station 2 to the arbiters' queues
+       in the east end, 100 to 190 um
+     - 272, 544, 816 and 1,088 for both together
+   * - W
+     - 146 a slice, one shared bus
+     - ``w_out_*`` to the station's merge, up to 190 um; station to station
+       and on to the W skid
+     - 146 at each
+   * - R
+     - 141, broadcast
+     - return register to station 2, about 185 um; station to station;
+       station to its column's ``r_in_*``, up to 90 um
+     - 141 at each
+   * - B
+     - 12, broadcast
+     - as R
+     - 12 at each
+   * - credits and W releases
+     - 3 a slice
+     - station or scheduler to the slice pins
+     - 6, 12, 18 and 24
+   * - BIST command
+     - 13
+     - controller through the stations' ``mbist_out`` registers to the slices
+     - 13 at each
+   * - ring
+     - 9 a link
+     - ``cfg_out_*`` of one slice to ``cfg_in_*`` of the next, up to 230 um
+     - 9 to 18
+   * - reset pipeline, test pins
+     - 1 each
+     - through the stations to both slices of a column
+     - a few
+
+Buses take the layers M4 to M7: M4 and M6 along the spine, M5 and M7 across
+it, with M2 and M3 left to the cells' own wiring. The repeater stage holds
+every bus net and every net that its repeaters drive to that range; ways into
+pins may leave it. The table's rows add up to about 1,450 bits at the east
+end's mouth, and inside a column the two slices' own W and requests (292 and
+272 bits) run beside them, which makes up to about 1,460 at the east end of
+column 2 and 1,740 at the mouth. The spine has 1,395 M4 and 1,046 M6 tracks,
+of which the router fills three quarters (1,831), less about 77 M6 tracks
+under the seven power pairs in the spine and up to 24 for the trunks: about
+1,760. M4 and M6 alone so leave little room at the mouth; the global route's
+crossing counts on the layout are below.
+
+*Repeater and stage.* The platform gives M4 20.3 ohm/um and 0.189 fF/um, and
+M6 11.9 ohm/um and 0.176 fF/um. ``BUFx4f`` at SS, read from its Liberty
+tables at a 20 ps input slew, has about 18.8 ps of delay at no load, drives
+with about 1.285 kOhm, loads its driver with 0.98 fF and makes 2.8 ps of
+output transition per fF. A stage of length *L* um on M4, ending at the next
+repeater's input, then takes
+
+   t(L) = 18.8 + 1.285 (0.189 L + 0.98) + 0.0203 L (0.095 L + 0.98) ps
+
+and leaves a far-end transition of about
+
+   s(L) = 2.2 [1.285 (0.189 L + 0.98) + 0.0203 L (0.095 L + 0.98)] ps.
+
+.. list-table:: ``BUFx4f`` stages at SS
+   :header-rows: 1
+
+   * - Stage on M4 (um)
+     - Delay (ps)
+     - ps per 100 um
+     - Far-end transition (ps)
+   * - 102 (least delay per micron)
+     - 67.0
+     - 65.6
+     - 106
+   * - 130 (planned)
+     - 86.8
+     - 66.8
+     - 150
+   * - 158
+     - 109.7
+     - 69.4
+     - 200
+   * - 214
+     - 164.6
+     - 76.9
+     - 320 (Liberty's limit)
+
+The period does not bind these buses: a station hop is one repeater and two
+stages of about 85 um. The plan therefore takes the longest stage that keeps
+the far-end transition near 150 ps, so that a route a fifth longer than the
+pins' distance stays under 200 ps and the repair's own reserve: 130 um,
+within 2% of the least delay per micron. On M6 the same stage takes 68.6 ps
+(52.8 ps per 100 um) with 110 ps of transition. ``BUFx2`` (2.56 kOhm) would
+also cover a station hop with one repeater, but reaches 150 ps at 95 um; we
+keep ``BUFx4f``, whose drive matches the weak drivers' sized cells, so that
+every stage of a chain has the same reach and slew in hand.
+
+*Weak drivers.* A bus net starts at a station or master port flop
+(``SDFHx1`` to ``SDFHx4``), an inverter or gate behind it, or a slice pin.
+``INVx1`` (5.07 kOhm) reaches a 200 ps transition at 76 um, and a slice
+output, whose timing view allows 23.04 fF, reaches 80% of that at 92 um. A
+driver of drive 1 to 3 whose sinks lie more than 70 um away is therefore
+sized to its kind's drive of 4 or more (a swap, no new cell); a slice pin, or
+a gate that has no such size, gets a repeater beside it (a launch repeater).
+
+*Rule.* The repeater stage (``flow/lightship_axi/repeaters.tcl``) applies this
+to the placed netlist. It finds the bus nets by their pins: every signal net
+of at most 16 sinks whose farthest sink lies more than 70 um from its driver,
+and names each after the slice pin, station or master port register that it
+reaches, directly or through one gate. After a launch repeater where the
+driver is weak, each side of the driver gets n = ceil(reach / 130) - 1
+repeaters, evenly spaced towards its farthest sink at the sinks' mean height,
+at least 2.7 um inside the spine's edges; each sink hangs on the stage whose
+span holds it. The repeaters are legalized into the spine's rows nearest
+their planned places and keep their cell (``set_dont_touch``). Nets of more
+than 16 sinks (the scan enable, resets, selects) are not buses: the stock
+repair builds their fanout trees, and the plan forecasts one buffer for
+every 32 sinks beyond the first group. The stock repair then runs on every net,
+the planned repeaters' own cells aside, so that a net that the rule leaves
+alone (a weak driver with many sinks within 70 um, say) still meets its
+limits.
+
+*Register-to-register segments at SS.* Each is checked against the 909 ps
+period with the 30 ps setup uncertainty and the 5% late derate on data:
+
+.. list-table:: Segments against the period, SS
+   :header-rows: 1
+
+   * - Segment
+     - Estimate (ps)
+     - Bound (ps)
+   * - station flop to the next station: clock to output about 50, two
+       stages of 85 um 115, the station's clock gate enable and setup about
+       80
+     - 245, 290 with derate and uncertainty
+     - 909
+   * - station 2 to the arbiters' queues and round robin, up to 300 um with
+       the spine's height: three stages, then the queue bypass, the round
+       robin and the grant multiplexer
+     - about 800 by the plan's rough split
+     - 909
+   * - return register to station 2, about 185 um
+     - about 300
+     - 909
+   * - slice pin to its station (AR, AW): launch repeater, up to 210 um with
+       the fence and the spine's height, the station's clock gate enable
+     - about 350 with the clock allowance
+     - 420 (the slice's output budget)
+   * - ``w_out_*`` to the station's W merge and gate, up to 250 um; from
+       column 3 into the east end, up to 320 um
+     - 450 to 530
+     - 600 (the slice's W budget)
+   * - credits and W releases from the east end to slices 3 and 7, up to
+       280 um
+     - about 370
+     - 400 (the slice's input budget)
+
+*Hold at FF.* The shortest repeated segment is a launch repeater beside a
+flop with its sink a few microns on: clock to output about 20 ps, repeater
+about 8 ps, against the 8 ps hold uncertainty and the skew between two
+station groups (under 10 ps on the routed tree). The layout's measured
+figures for paths through the planned repeaters are in the run record
+*Release 1.1 layout: planned repeaters*.
+
+.. list-table:: Planned repeaters on the placed netlist (the stage's report)
+   :header-rows: 1
+
+   * - Bus
+     - Repeaters
+   * - W
+     - 974
+   * - AW
+     - 661
+   * - AR
+     - 591
+   * - R
+     - 390
+   * - ring
+     - 203
+   * - B
+     - 33
+   * - BIST
+     - 8
+   * - reset
+     - 3
+   * - other (nets whose ends the stage could not name)
+     - 35
+   * - all buses (1,499 launch repeaters, 1,399 along the chains; 2,382
+       drivers sized; 3,881 bus nets)
+     - 2,898
+   * - fanout trees of 397 nets over 16 sinks (forecast)
+     - 1,065
+   * - plan total
+     - 3,963
+
+The plan comes well under 8,000 because a repeater is placed only where a
+stage of 130 um or a weak driver's 70 um would otherwise be exceeded; release
+1.0.1's layout had 22,961 repair cells, most of them from the router's
+timing-driven placement, which buffered the buses for speed the period did
+not ask for, and from its cures for crosstalk at the slices' edges, which no
+limit asks for. Both are off at the top (``-keep_resize_below_overflow 0`` in
+global placement; the noise cures in the router's hook).
+
+*On the layout.* The figures are those of the routed top of commit 002118e
+(final DEF ``107ef1417fa4922c``), the layout of the run record *Top: planned
+bus repeaters*.
+
+.. list-table:: Planned against routed
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Routed top
+   * - planned repeaters
+     - 2,898
+     - 2,898
+   * - stock repair after the stage (fanout trees, slew and setup buffers)
+     - 1,065 (forecast)
+     - 931, of which 341 on the scan enable's and the test pins' trees
+   * - timing and electrical repair class with the planned repeaters
+     - at most 4,359 (plan total plus 10%)
+     - 3,829
+   * - worst transition on a planned repeater's net, SS
+     - 200 ps aimed, 320 ps Liberty's limit
+     - 216.4 ps, at ``bus_repeater_75/A``
+   * - worst setup slack through a planned repeater, SS
+     - positive
+     - +97.3 ps
+   * - worst hold slack through a planned repeater, FF
+     - positive
+     - +28.8 ps
+
+The transition of 216 ps is on a ring link, where the launch repeater stands
+beside ``u_slice3``'s ``cfg_out_data[6]`` on the north edge and the first
+chain repeater 102 um west and 62 um south: the rule spaces the chain along
+x alone, so the launch stage was 164 um long. It stays under Liberty's limit;
+counting the height in the stage spacing is open (DR-21 in *lightship-axi
+design review*). The spine's crossing counts after global route, against the
+M2, M4 and M6 tracks of the spine (1,737, 1,395 and 1,046), were at most
+1,690 nets at x = 490 um (M2 536, M4 830, M6 445), 58% of three quarters of
+the tracks, and the global route left 5 tracks of overflow (M2 2, M4 2,
+M6 1) that detailed routing closed without violations. ``make
+bus-nets-top`` gives the three measured rows.
+
 Master port fences
 ~~~~~~~~~~~~~~~~~~
 
@@ -513,9 +773,22 @@ length L takes
 which is least per micron at about 170 um (29 ps per 100 um), against 37 ps
 per 100 um at single width and 49 at the 60 um steps on M5 that the trunk had
 before. The curve is flat near its minimum, so the stages are at most 170 um:
-two on the feed and one on each branch. The routed trunk reads 61 to 65 ps per
-170 um stage at SS, because the router keeps the double width only clear of
-pins and wrote 1,467 um of the trunk's wire as taper.
+two on the feed and one on each branch.
+
+The router does not hold the rule. In the routed top of commit 002118e every
+wire of both trunks is written as taper, so at the default width: all 75
+shapes of ``clk_feed_1_out``, and the one straight M6 run of
+``cfg_clk_feed_1_out`` from x = 380.3 to 540.1 um too. ``clk``'s centre line
+(y = 79.92 um) also lies on one of the spine's M6 power pairs, so its feed
+jogs between M6 and M7 in 53 pieces, where ``cfg_clk``'s, 4.32 um north
+between two pairs, runs straight. On extracted wires at SS the feed stage from
+``clk_feed_1`` to ``clk_feed`` (169.4 um) takes 73.6 ps, 36.6 ps in the cell
+and 37.0 ps on the wire, against 49 ps from the derivation at double width
+and 64.5 ps at single width. A trial with ``clk``'s trunk 4.32 um south of
+the centre line, between two pairs, routed straight, and put the flops
+about 8 ps earlier and their spread at 28.8 ps; it is not in this layout.
+Why the router tapers a straight run with free tracks beside it is not
+known.
 
 The tree builder grows the trees below the taps and balances them, with the
 insertion delay of the slice's timing view counted at each slice pin. It gets
@@ -532,7 +805,7 @@ Top scan chains
 ~~~~~~~~~~~~~~~
 
 Every register of the top except the synchronizers' first stages is a scan
-flop, 11,319 in all, 88 of them on ``cfg_clk``. They are stitched into six
+flop, 11,591 in all, 88 of them on ``cfg_clk``. They are stitched into six
 chains after global placement, in strips of equal count from west to east.
 The flops behind one clock gate follow each other, the gates taken by their
 distance from the scan input, and each group runs as a serpentine of 2.7 um
@@ -550,19 +823,19 @@ low, and no chain ends on a synchronizer.
      - Clocks
      - ``scan_out``
    * - 24
-     - 1,887
-     - 1,799 on ``clk``, the lockup latch, 88 on ``cfg_clk``
-     - inverted
-   * - 25, 26
-     - 1,887 each
-     - ``clk``
-     - inverted
-   * - 27 to 29
-     - 1,886 each
+     - 1,932
+     - 1,844 on ``clk``, the lockup latch, 88 on ``cfg_clk``
+     - true
+   * - 25 to 28
+     - 1,932 each
      - ``clk``
      - true
+   * - 29
+     - 1,931
+     - ``clk``
+     - inverted
 
-The slice chains hold 1,988 flops each, so the top's are 5% shorter, within
+The slice chains hold 1,988 flops each, so the top's are 3% shorter, within
 the 10% allowed. ``make scan-chains-top`` traces the chains from the final
 DEF into ``scan_chains.txt``, the map handed to test.
 
@@ -658,8 +931,11 @@ project's own scripts judge on the final layouts (``make final-checks``, part
 of ``make signoff``), and flat timing covers both levels at once
 (``make flat-timing-top``). Each check fails on anything it cannot read, and
 each has a bad case in ``tests/cases/final_checks`` that it rejects
-(``make final-checks-bad``). The figures below are from the clean build of
-commit 6dff8bb (*Clean build beside the locked files*).
+(``make final-checks-bad``). The figures below are from the layouts of
+commit 002118e (the top with planned bus repeaters, final DEF
+``107ef1417fa4922c``; the slice's of release 1.0, ``7e0cb6daeb249c98``), as
+``make flat-timing-top`` and ``make final-checks`` gave them (run record
+*Top: planned bus repeaters*).
 
 Flat timing
 ~~~~~~~~~~~
@@ -679,20 +955,20 @@ the slices' registers would otherwise move that reference.
      - Setup, FF
      - Hold, FF
    * - func
-     - 40.1
+     - 39.4
      - 20.6
-     - 201.2
-     - 7.5
+     - 198.9
+     - 6.5
    * - mbist
-     - 40.1
+     - 39.4
      - 20.6
-     - 201.2
+     - 198.9
      - 2.4
    * - shift
-     - 109.8
+     - 226.5
      - 20.6
-     - 427.1
-     - 7.5
+     - 490.9
+     - 6.5
 
 Final checks
 ~~~~~~~~~~~~
@@ -730,18 +1006,18 @@ Final checks
      - met
    * - top clock skew, flops and slice registers
      - 30 ps
-     - ``clk`` 30.0 ps at SS, 23.7 ps at FF; ``cfg_clk`` 18.0 and 11.9 ps
-     - met, with no margin at SS
+     - ``clk`` 29.9 ps at SS, 22.7 ps at FF; ``cfg_clk`` 15.0 and 9.1 ps
+     - met, with 0.1 ps to spare at SS; the 25 ps target is open
    * - slice port budgets at every copy, R0 and MX, func and mbist
      - the slice's own budgets
-     - worst margins: input setup 74.8 ps, input hold 28.2 ps, output setup
-       36.8 ps, output hold 17.8 ps
+     - worst margins: input setup 64.9 ps, input hold 26.3 ps, output setup
+       5.7 ps (``u_slice7``, ``s_axi_rdata[125]``), output hold 17.1 ps
      - met
 
 Clock insertion is reported, not judged: the slice's ``clk`` reaches its
 registers 224.6 ps after its pin at SS and 133.2 ps at FF, and the top's
-registers and the slices' registers are clocked on the mean 616.4 and
-608.8 ps after the top's clock pin at SS, 386.1 and 388.3 ps at FF. Each
+registers and the slices' registers are clocked on the mean 609.9 and
+606.9 ps after the top's clock pin at SS, 380.0 and 384.8 ps at FF. Each
 side's margin on each budget group is in *lightship-axi port budgets*.
 
 The top's skew came out between 27.1 and 38.1 ps at SS over the builds of
@@ -752,3 +1028,48 @@ builder, which reports about 22 ps of its own before routing and does not go
 lower with a tighter bound, and by a few groups behind clock gates that come
 out late after routing. The 30 ps bound therefore holds in this build but is
 not assured in the next.
+
+The clock stage, the global route and the routing each write the late
+arrival of ``clk`` at the top's flops by clock-gate group
+(``6_tree_clock.rpt``, ``7_global_route_clock.rpt``, ``8_route_clock.rpt``).
+On the layout of commit 002118e the flops spread over 577.3 to 612.8 ps after
+the tree (placement estimates), 592.5 to 633.0 ps after global route, and
+592.2 to 622.1 ps routed. From tree to routing the west column's groups
+(station 0 and the slices of column 0 at their pins) drift 9 to 10 ps later,
+and the groups behind the W skid's and the arbiters' gates in the east end 27
+to 29 ps later; on one W skid flop 12.5 ps of that comes on the feed, which
+every tap shares, 8.8 ps on the east end's branch and 4 ps in the leaves.
+The east end's groups so end on the late side of the window and station 0's
+on the early side. The 25 ps target at SS is open. What was tried on this
+layout, each from the placed database:
+
+.. list-table:: Clock trials, top ``clk`` flops on routed wires (SS)
+   :header-rows: 1
+
+   * - Trial
+     - Flops' spread (ps)
+     - Kept
+   * - this layout: trunk rule, builder bound 15 ps
+     - 29.9 (29.9 with the slices' registers)
+     - yes
+   * - no trunk rule
+     - 25.7 (27.4 with the slices' registers)
+     - no, the rule is asked for
+   * - ``clk``'s trunk off the power pair
+     - 28.8 (28.8)
+     - no
+   * - builder bound 0 ps (no skew on purpose)
+     - 44.9
+     - no
+   * - builder bound 5 or 8 ps, or no useful skew
+     - 29.9, the same tree
+     - no
+   * - routed ECO sizing leaf buffers whose sinks lie over 6 or 8 ps from
+       the median, three rounds
+     - 32.6 to 37.0
+     - no
+   * - the router's own evening out of the tree
+     - 32.8 routed; it counts the slices' pins without their insertion
+       (228 ps of skew by its count)
+     - no
+

@@ -240,6 +240,17 @@ is an estimate.
      - 3,670 and 7,889
      - 0a954ce, RTL frozen at 615c0ba
      - release_1_0_1
+   * - top, planned bus repeaters, working build of 002118e
+     - routed top, hand-off views, final checks, flat timing, sign-off
+       placement and power
+     - 41.0 top, 39.4 flat
+     - 0
+     - 6.5 top, 2.4 flat
+     - 5 at global route
+     - 0
+     - 3,670 and 6,473
+     - 002118e, RTL frozen at 615c0ba
+     - lightship_axi_repeaters_1
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.
