@@ -57,20 +57,20 @@ interface. The hand-off SDC of each corner carries the arrival as a number.
      - 41.1
    * - ``lightship_axi``, from the top's pin to its own registers
      - ``clk``
-     - 616.4 (597.3 to 627.3)
-     - 386.1 (374.9 to 398.6)
+     - 609.9 (592.1 to 622.1)
+     - 380.0 (369.7 to 390.1)
    * - ``lightship_axi``, from the top's pin to the slices' registers
      - ``clk``
-     - 608.8
-     - 388.3
+     - 606.9
+     - 384.8
    * - ``lightship_axi``, from the top's pin to its own registers
      - ``cfg_clk``
-     - 431.7
-     - 274.5
+     - 449.8
+     - 285.3
 
-The figures are from ``make final-checks`` on the clean build of commit
-6dff8bb (*Clean build beside the locked files*), with extracted wires at
-both levels.
+The figures are from ``make final-checks`` on the layouts of commit 002118e
+(the top with planned bus repeaters, *Top: planned bus repeaters*), with
+extracted wires at both levels.
 
 Resets
 ------
@@ -283,8 +283,10 @@ committed, and each file is named after its design.
 In the top's Liberty views the delay arcs carry no on-chip variation derate,
 so the SoC's own cell derate applies to them as to any cell, while the setup
 and hold arcs hold the derates already. Timed that way, the views agreed with
-flat timing across both levels within 2.7 ps on the arcs compared, on the
-release layouts (*Hand-off views on the release layouts*). The
+flat timing across both levels within 2.7 ps on the arcs compared on release
+1.0.1's layouts (*Hand-off views on the release layouts*), and within 2.3 ps
+on those of commit 002118e (``make view-arcs-top``, worst at
+``s0_axi_rdata[0]``, late fall at SS). The
 slice's views are written by the same script. The views are written in func
 and have no arc on ``test_mode``, ``scan_en`` and ``mbist_en``.
 
@@ -293,8 +295,8 @@ a register near the mean of the tree, which the sign-off command's helper
 finds when they are read. In the hand-off SDC that arrival is part of each
 delay, so every port delay is a plain number counted from the clock's edge at
 the port, and no file is sourced. The arrival follows the corner (at the top
-the reference register's ``clk`` arrives at 535.7 to 617.0 ps at SS and at
-338.2 to 386.1 ps at FF, early to late), which is why there is one file for
+the reference register's ``clk`` arrives at 530.3 to 609.9 ps at SS and at
+333.0 to 379.9 ps at FF, early to late, on the layouts of commit 002118e), which is why there is one file for
 each mode and corner.
 
 A delay counted from a register's clock pin also earns a credit. An output's
@@ -315,20 +317,22 @@ it, in the files of release 1.0, the top's output hold read -7.9 ps at FF and
 Before a file is kept it is read back in a session of its own, and its worst
 slacks over all paths, from the inputs and to the outputs, in setup and hold,
 must equal those of the mode's own constraints within 0.005 ps. On the
-release layouts all 18 files of both levels read the same. The worst port
-slacks are 39.4 ps setup and 6.4 ps hold at the top (inputs at SS, outputs at
-FF) and 50.2 ps setup and 4.5 ps hold at the slice (outputs at SS and inputs
-at FF, both in mbist). A file that drops the credit is rejected (``make
-check-handoff-sdc-bad``). These figures, and the views' arcs against flat
-timing, come from ``make handoff-views`` and ``make view-arcs-top`` on the
-release layouts (*Hand-off views on the release layouts*).
+layouts of commit 002118e all 18 files of both levels read the same. The
+worst port slacks are 39.8 ps setup and 19.4 ps hold at the top (inputs, at
+SS and FF) and 50.2 ps setup and 4.5 ps hold at the slice (outputs at SS and
+inputs at FF, both in mbist); on release 1.0.1's layouts the top's were
+39.4 ps and 6.4 ps. A file that drops the credit is rejected (``make
+check-handoff-sdc-bad``). These figures come from ``make handoff-views`` on
+the layouts of commit 002118e; the views' arcs against flat timing come from
+``make view-arcs-top`` (*Hand-off views on the release layouts* for release
+1.0.1's layouts, *Top: planned bus repeaters* for 002118e's).
 
 Four documents are written by scripts from the final layouts, the chain maps
 and the RTL, and are committed with them: *lightship-axi pin order,
 lightship_axi* and *lightship-axi pin order, port_slice* (``make
 pin-order``), *lightship-axi BIST map* (``make bist-map``) and
 *lightship-axi scan map* (``make scan-map``). The copies in the repository
-were written from the release layouts, whose final DEFs have the SHA-256
-digests ``b0898bc593c00c23`` (top) and ``7e0cb6daeb249c98`` (slice). Each
+were written from the layouts of commit 002118e, whose final DEFs have the
+SHA-256 digests ``107ef1417fa4922c`` (top) and ``7e0cb6daeb249c98`` (slice). Each
 names the digest of every file it was read from, and must be written again
 whenever a layout changes.
