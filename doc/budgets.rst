@@ -109,6 +109,11 @@ same.
      - tied or held by case analysis
      - tied or held by case analysis
 
+On the top with planned bus repeaters (commit 002118e, *Top: planned bus
+repeaters*) the top's worst margins over all groups are 64.9 ps input setup,
+26.3 ps input hold, 5.7 ps output setup (``s_axi_rdata[125]`` of
+``u_slice7``) and 17.1 ps output hold; the slice's side is unchanged.
+
 The top's margins come from ``make final-checks`` (the worst over the eight
 copies, R0 and MX, at SS for setup and FF for hold). The slice's come from
 ``make slice-port-margins``, which times the slice's final layout with its

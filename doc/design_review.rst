@@ -320,7 +320,9 @@ repeaters*).
      - low
      - Hold is repaired on extracted wires after routing, as before.
      - ``make bus-nets-top``: hold through a planned repeater +28.8 ps at FF;
-       flat hold +6.5 ps (func) and +2.4 ps (mbist) at FF
+       flat hold +6.5 ps (func) and +2.4 ps (mbist) at FF; the top's sign-off
+       with the release bars (118b011) reads +1.5 ps at FF on a station 2
+       to AW queue path without a repeater
    * - DR-27
      - The ring's budgets (2,000 ps at each end of a 5,000 ps period) leave
        a slice-to-slice link only by what the slices use inside today.

@@ -142,6 +142,57 @@ bus-nets-top``::
   setup 97.30                          (SS)
   hold 28.84                           (FF)
 
+Run with the release bars
+-------------------------
+
+Commit 118b011 (the layout commits above and the renewed record) was cloned
+beside the locked files and ``make signoff SIGNOFF_ARGS=--release`` ran there
+from nothing, in 187 minutes. The final DEFs came out as in the working build
+(top ``107ef1417fa4922c``, slice ``7e0cb6daeb249c98``). From the run's log::
+
+  SIGNOFF PASS port_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  slack        63 of 63 items passed, 2974 s
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS lightship_axi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  scan shift: 2500 shifts, 3 of 3 chains pass
+  bist gate: BIST_CYCLES 1289, 31 of 32 macros pass ... stuck macro 5:2 fails alone, as it must
+  82 passed, 0 failed                  (four-state reset check)
+  top clk SS skew (11508 flops, 8 slices)   29.9 ps    at most 30 ps (clock_max_skew)   ok
+
+The top's sign-off figures against release 1.0.1's:
+
+.. list-table:: The top's sign-off, release bars
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 (0a954ce)
+     - 118b011
+   * - setup slack, SS (func and mbist)
+     - +43.1 ps
+     - +43.2 ps
+   * - hold slack, FF (every mode)
+     - +9.7 ps
+     - +1.5 ps
+   * - power (slices at their own run's 39.79 mW)
+     - 330.63 mW
+     - 330.01 mW
+   * - cell area
+     - 7,889.1 um\ :sup:`2`
+     - 6,473.1 um\ :sup:`2`
+   * - wire length
+     - 885,676 um
+     - 890,298 um
+   * - static IR drop, VDD
+     - 1.48%
+     - 1.48%
+
+The top's worst hold is on the request bus from station 2 to the AW
+arbiter's queue entries (``u_station2.g_slot[0].aw_data[43]`` to
+``u_aw_arbiter.g_queue[0]...entry_data[43]``, +1.5 ps at FF), a path with no
+planned repeater; the router's own final report read +6.5 ps there, and the
+routed repair aims at a margin of 5 ps. Flat timing, the final checks and
+the hand-off views' checks gave the working build's figures above.
+
 Open and unchecked:
 
 - The top's ``clk`` skew is 29.9 ps at SS, not the 25 ps aimed at. Trials on
@@ -153,6 +204,6 @@ Open and unchecked:
   36.8 to 5.7 ps; the cause was not looked into.
 - Findings DR-21 (stage length counts neither height nor branches) and DR-25
   (repeater moves not reported) are open (*lightship-axi design review*).
-- The sign-off figures of slack, clocks, electrical and DRC for this layout
-  come from the release run; the record's setup and hold slack were not
-  written again, as the router's figures moved by under 4 ps.
+- The record's setup and hold slack were not written again: the run with the
+  release bars compared them within the 2% of the period (hold moved from
+  +9.7 to +1.5 ps). The top's hold is thinner than 1.0.1's.

@@ -251,6 +251,16 @@ is an estimate.
      - 3,670 and 6,473
      - 002118e, RTL frozen at 615c0ba
      - lightship_axi_repeaters_1
+   * - both levels, planned bus repeaters, clean build of 118b011 with the release bars
+     - whole sign-off, SIGNOFF PASS at both levels; final DEFs those of the working build
+     - 75.7 slice, 43.2 top, 39.4 flat
+     - 0
+     - 1.5 slice, 1.5 top, 2.4 flat
+     - not read
+     - 0
+     - 3,670 and 6,473
+     - 118b011, RTL frozen at 615c0ba
+     - lightship_axi_repeaters_1
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.

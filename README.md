@@ -12,74 +12,85 @@ of the configuration ring and scan chains.
 
 ![routed top](runs/lightship_axi_routed.png)
 
-Release 1.0.1 is commit 0a954ce. Its layouts were built from nothing in a
-clean checkout beside the locked limits and came out bit for bit as those of
-release 1.0 (commit 206a854), and `make signoff` with the release bars
-(`SIGNOFF_ARGS=--release`) gave SIGNOFF PASS at both levels, with the lock
-compared and the figures held to `runs/signoff.csv` (*Release 1.0.1*,
-`runs/release_1_0_1.rst`). Flat timing across both levels is met in every
-mode, and scan shift, the gate-level BIST run, the four-state reset check and
-the project's final checks pass, the slices' port budgets at all eight
-copies among them. Against 1.0 the release adds bench tests that kill the
-slice's last three mutants, plain hand-off SDC that reads as the modes' own
-constraints, and hand-off notes on the release layouts. The RTL is frozen at
-commit 615c0ba.
+Release 1.0.1 is commit 0a954ce, signed off at both levels with the release
+bars (*Release 1.0.1*, `runs/release_1_0_1.rst`). Since then the top's buses
+run on planned repeaters (*lightship-axi floorplan*, Spine buses): the top's
+routed cells fell from 51,794 to 33,385, its timing and electrical repair
+from 22,961 cells to 3,829 with the planned ones, its cell area from 7,889 to
+6,473 um2 and its own power from 12.32 to 11.69 mW, with flat setup within
+1 ps of 1.0.1's (*Top: planned bus repeaters*,
+`runs/lightship_axi_repeaters_1.rst`). A clean checkout of commit 118b011 beside the
+locked limits, built from nothing by `make signoff SIGNOFF_ARGS=--release`,
+gave SIGNOFF PASS at both levels, and scan shift, the gate-level BIST run,
+the four-state reset check, flat timing and the final checks passed. The 25 ps target
+for the top's `clk` skew is not met (29.9 ps at SS), so this layout is not
+released as 1.1. The RTL is frozen at commit 615c0ba and the slice's layout
+is that of release 1.0.
 
 ## Targets and measured results
 
 Figures name the commit of the design they were measured on and the run
-record in `runs/` that holds them. The release build is a checkout of commit
-0a954ce beside the locked limits, built from nothing by `make signoff`
-(*Release 1.0.1*, `runs/release_1_0_1.rst`). No commit since efb031e changes
-an input of the layouts. "Bench" figures come from the sign-off command's
-bench check.
+record in `runs/` that holds them. The planned-repeater top was measured in a
+clean checkout of commit 118b011 beside the locked limits, built from nothing
+by `make signoff` with the release bars (*Top: planned bus repeaters*,
+`runs/lightship_axi_repeaters_1.rst`); its layouts are those of 002118e.
+Release 1.0.1's figures are in *Release 1.0.1*. "Bench" figures come from
+the sign-off command's bench check; the RTL and the bench are those of
+release 1.0.1.
 
 | Target | Specification | Measured | Commit, run | State |
 | --- | --- | --- | --- | --- |
-| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | 0a954ce, release_1_0_1 (bench `workload`) | met |
-| Write throughput, master port | 17.6 GB/s | 17.602 GB/s | 0a954ce, release_1_0_1 (bench `workload`) | met |
-| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | 0a954ce, release_1_0_1 (bench `latency`) | met |
-| R latency, no contention | at most 9 cycles | 9 | 0a954ce, release_1_0_1 (bench `latency`) | met |
-| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`) | 0a954ce, release_1_0_1 | met |
-| Slice timing, all modes and corners | 0 ps or more | setup +75.7 ps, hold +1.5 ps (mbist, FF) | 0a954ce, release_1_0_1 | met |
-| Top timing, all modes and corners | 0 ps or more | setup +43.1 ps (func and mbist, SS), hold +9.7 ps (FF); slack 63 of 63 | 0a954ce, release_1_0_1 | met |
-| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +40.1 ps (func, SS), hold +2.4 ps (mbist, FF) | 0a954ce, release_1_0_1 | met |
-| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 74.8 ps, input hold 28.2 ps, output setup 36.8 ps, output hold 17.8 ps | 0a954ce, release_1_0_1 (final checks) | met |
-| Top clock skew, top and slice registers | at most 30 ps | 30.0 ps at SS, 23.7 ps at FF | 0a954ce, release_1_0_1 (final checks) | met, no margin |
-| Slice clock skew | at most 15 ps | 11.2 ps at SS, 8.8 ps at FF | 0a954ce, release_1_0_1 (final checks) | met |
-| Slice static IR drop | 1% of the 3% | 0.49% | 0a954ce, release_1_0_1 | met |
-| Top static IR drop | 2% of the 3% | VDD 1.48%, VSS 1.34% | 0a954ce, release_1_0_1 | met |
-| Macro paths, setup slack with collars | at least 45 ps | 492.1 ps worst | 0a954ce, release_1_0_1 (final checks) | met |
-| SLVT share | at most 28% of cells | slice 0.1%, top 0.2% | 0a954ce, release_1_0_1 (final checks) | met |
-| Channels between slices | at most 12 um | 4.536 um | 0a954ce, release_1_0_1 (final checks) | met |
-| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | 0a954ce, release_1_0_1 | met |
-| Slice start utilization | 54% | 54.4% at the floorplan, 68.1% routed | 0a954ce, release_1_0_1 (final checks) | met |
-| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,931 to 1,932 (2.9% apart); all shift (`make scan-shift`) | 0a954ce, release_1_0_1 | met |
-| Slice cells | about 25,000 | 16,323 synthesized, 22,091 placed | 0a954ce, release_1_0_1 | below the estimate |
-| Top cells | about 16,000 | 21,594 synthesized; routed 21,536 logic, 22,961 timing and electrical repair (mostly bus repeaters), 3,978 port buffers, 1,933 hold, 1,385 clock tree | 0a954ce, release_1_0_1 | above the estimate |
-| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 30 of 30 (1 more equivalent), 20 of 20 (2 more equivalent) | 0a954ce, release_1_0_1 | met |
-| Mutants, top | the same bars | 30 of 30, 20 of 20 (2 more equivalent) | 0a954ce, release_1_0_1 | met |
-| Line and branch coverage | the sign-off command's bar: 90% | top 99.81% and 99.54%, slice 99.73% and 99.70% | 0a954ce, release_1_0_1 | met |
-| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst port hold 6.4 ps (top, FF) and 4.5 ps (slice, mbist FF) | 0a954ce, release_1_0_1 (`make handoff`) | met |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars | 0a954ce, release_1_0_1 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars | 0a954ce, release_1_0_1 | met |
+| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | 118b011, lightship_axi_repeaters_1 (bench `workload`) | met |
+| Write throughput, master port | 17.6 GB/s | 17.602 GB/s | 118b011, lightship_axi_repeaters_1 (bench `workload`) | met |
+| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | 118b011, lightship_axi_repeaters_1 (bench `latency`) | met |
+| R latency, no contention | at most 9 cycles | 9 | 118b011, lightship_axi_repeaters_1 (bench `latency`) | met |
+| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`) | 118b011, lightship_axi_repeaters_1 | met |
+| Slice timing, all modes and corners | 0 ps or more | setup +75.7 ps, hold +1.5 ps (mbist, FF) | 118b011, lightship_axi_repeaters_1 | met |
+| Top timing, all modes and corners | 0 ps or more | setup +43.2 ps (SS), hold +1.5 ps (FF); slack 63 of 63 | 118b011, lightship_axi_repeaters_1 | met, hold thin |
+| Top setup against release 1.0.1 | no more than 5 ps below +43.1 ps (top) and +40.1 ps (flat) | +43.2 ps top, +39.4 ps flat | 118b011, lightship_axi_repeaters_1 | met |
+| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +39.4 ps (func, SS), hold +2.4 ps (mbist, FF) | 118b011, lightship_axi_repeaters_1 | met |
+| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 64.9 ps, input hold 26.3 ps, output setup 5.7 ps, output hold 17.1 ps | 118b011, lightship_axi_repeaters_1 (final checks) | met |
+| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (release 1.1) | 29.9 ps at SS, 22.7 ps at FF | 118b011, lightship_axi_repeaters_1 (final checks) | 30 ps met; 25 ps at SS open |
+| Slice clock skew | at most 15 ps | 11.2 ps at SS, 8.8 ps at FF | 118b011, lightship_axi_repeaters_1 (final checks) | met |
+| Slice static IR drop | 1% of the 3% | 0.49% | 118b011, lightship_axi_repeaters_1 | met |
+| Top static IR drop | 2% of the 3% | VDD 1.48% | 118b011, lightship_axi_repeaters_1 | met |
+| Macro paths, setup slack with collars | at least 45 ps | 492.1 ps worst | 118b011, lightship_axi_repeaters_1 (final checks) | met |
+| SLVT share | at most 28% of cells | slice 0.1%, top 0.2% | 118b011, lightship_axi_repeaters_1 (final checks) | met |
+| Channels between slices | at most 12 um | 4.536 um | 118b011, lightship_axi_repeaters_1 (final checks) | met |
+| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | 118b011, lightship_axi_repeaters_1 | met |
+| Slice start utilization | 54% | 54.4% at the floorplan, 68.1% routed | 118b011, lightship_axi_repeaters_1 (final checks) | met |
+| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,931 to 1,932 (2.9% apart); all shift (`make scan-shift`) | 118b011, lightship_axi_repeaters_1 | met |
+| Slice cells | about 25,000 | 16,323 synthesized, 22,091 placed | 118b011, lightship_axi_repeaters_1 | below the estimate |
+| Top cells | about 16,000 | 21,594 synthesized; routed 33,385: 21,598 logic, 2,898 planned repeaters, 931 timing and electrical repair, 4,059 port buffers, 2,557 hold, 1,341 clock tree (release 1.0.1: 51,794) | 002118e, lightship_axi_repeaters_1 | above the estimate |
+| Top bus repeaters and repair | at most the plan's total plus 10% (4,359) | 3,829 (2,898 planned, 931 stock) against a plan of 3,963 | 002118e, lightship_axi_repeaters_1 | met |
+| Top cell area | below release 1.0.1's 7,889 um2 | 6,473 um2 | 118b011, lightship_axi_repeaters_1 (sign-off `placement`) | met |
+| Top's own power, workload run | below release 1.0.1's 12.32 mW | 11.69 mW (block 330.01 mW with the slices) | 002118e, lightship_axi_repeaters_1 (sign-off `power`) | met |
+| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 30 of 30 (1 more equivalent), 20 of 20 (2 more equivalent) | 118b011, lightship_axi_repeaters_1 | met |
+| Mutants, top | the same bars | 30 of 30, 20 of 20 (2 more equivalent) | 118b011, lightship_axi_repeaters_1 | met |
+| Line and branch coverage | the sign-off command's bar: 90% | top 99.81% and 99.54%, slice 99.73% and 99.70% | 118b011, lightship_axi_repeaters_1 | met |
+| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 19.4 ps (inputs, FF), slice 4.5 ps (mbist FF) | 002118e, lightship_axi_repeaters_1 (`make handoff`) | met |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars | 118b011, lightship_axi_repeaters_1 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars | 118b011, lightship_axi_repeaters_1 | met |
 
 ## Open items
 
-- The top's `clk` skew is 30.0 ps at SS, on its 30 ps bound. Builds of the
-  closure work gave 27.1 to 38.1 ps: the tree builder stops near 22 ps before
-  routing, and some gated groups come out late after it. The bound holds in
-  this build and is not assured in the next.
-- Hold is met thinly in two places: the slice's sign-off reads +1.5 ps (mbist,
-  FF) and flat timing +2.4 ps (mbist, FF).
-- The top's timing and electrical repair adds 22,961 cells, more than its
-  synthesized logic, mostly repeaters on the W and R buses along the spine;
-  with them the top is above the estimate of about 16,000 cells. The routed
-  repair also took an HB delay cell as a slew buffer on at least one setup
-  path (the reset to `u_slice2`).
-- The trunks' double-width rule is written as taper over most of their wire,
-  so they run mostly at single width (*lightship-axi floorplan*, Clock
-  trunks).
+- The top's `clk` skew is 29.9 ps at SS (22.7 ps at FF): the project's 30 ps
+  check passes, the 25 ps asked of release 1.1 does not. After the tree the
+  top's flops spread over 577 to 613 ps and routing moves the east end's
+  gated groups 27 to 29 ps later, the west column's 9 to 10. No trial on this
+  layout reached 25 ps (*lightship-axi floorplan*, Clock trunks).
+- The router writes the trunks' double-width rule as taper over all of their
+  wire, and `clk`'s trunk lies on an M6 power pair, so its feed jogs; the
+  feed stage takes 73.6 ps per 169 um against 49 ps derived.
+- Hold is thin: the top's sign-off reads +1.5 ps at FF (a request path from
+  station 2 to the AW queue), the slice's +1.5 ps (mbist, FF) and flat timing
+  +2.4 ps (mbist, FF). The output setup margin at `u_slice7`'s
+  `s_axi_rdata[125]` fell from 36.8 to 5.7 ps; its cause was not looked into.
+- The bus plan's stage spacing counts neither the height between a launch
+  repeater and the chain nor the branches to the slice pins (review finding
+  DR-21): the worst transition on a planned net is 216 ps, under Liberty's
+  320 ps and over the 200 ps aimed at. Repeater moves in legalization are not
+  reported (DR-25).
 - The slice's `w_out_*` pins stand at its west end, beside the write FIFO,
   so the top's W path crosses a slice's width and the W budget is 600 ps.
 - The RTL sends the subbursts of a SIZE 7 INCR burst (wider than the bus)
@@ -118,7 +129,7 @@ the synthesis, place-and-route, simulation and equivalence tools named in
 
 - `doc/plan.rst`: the plan, with floorplan, clocking, the derivation of sizes and the RTL freeze
 - `doc/interface.rst`: ports, registers and behaviour, to verify from
-- `doc/floorplan.rst`: floorplans, port budgets and grids of both levels, and the layout checks
+- `doc/floorplan.rst`: floorplans, the spine's bus plan, port budgets and grids of both levels, and the layout checks
 - `doc/budgets.rst`: the port budgets of both levels and each side's margin
 - `doc/integration.rst`: what the SoC gets and must provide, clocks, resets, modes and the hand-off views
 - `doc/pin_order_port_slice.rst`, `doc/pin_order_lightship_axi.rst`: every pin with edge, layer and location (generated)
