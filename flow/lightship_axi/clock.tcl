@@ -44,7 +44,7 @@ dict set tap_x east [expr {($east_column / double($dbu) + $die_east) / 2.0}]
 # of columns and one to each column's tap. The east end's branch leaves the
 # feed where its way back east is as long as a column's path from there, and
 # repeats the column path's stage lengths. Trunk nets run on M6 and M7 at
-# twice the width and spacing, and repeaters stand at most trunk_step apart
+# twice the spacing, and repeaters stand at most trunk_step apart
 # (see the floorplan document for the derivation). A tap buffer drives the
 # column's slice clock pins and the top's own sinks nearest it, and the tree
 # builder grows the trees below the taps.
@@ -163,7 +163,13 @@ proc build_trunk {port y} {
 }
 
 # The ring clock runs 4.32 um north of the core clock, apart from it.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk's rule doubles the spacing alone. The width tables of M6 and M7
+# allow 0.032, 0.16, 0.288, 0.416 and 0.544 um, not 0.064, so the router kept a
+# rule of double width at the least width and without its spacing: the tree
+# was balanced on half the trunk's resistance, and the east end's branch,
+# with the most trunk stages, came 12 ps later after routing than the
+# western columns. A rule of 0.16 um routed with 36.4 ps of spread.
+create_ndr -name clock_trunk -spacing *2
 set clock_taps [build_trunk $scan_main_clock $spine_middle]
 set ring_taps [build_trunk $scan_end_clock [expr {$spine_middle + 4.32}]]
 detailed_placement
@@ -265,7 +271,7 @@ report_worst_slack -min
 repair_design
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $clock_setup_margin
 set_dont_use *_ASAP7_75t_SL
 detailed_placement
 check_placement -verbose

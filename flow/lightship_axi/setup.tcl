@@ -35,6 +35,11 @@ set clock_layers M6-M7
 # PLACEMENT
 set place_density 0.60
 set setup_margin 10
+# After the tree the repair asks for more. The port budgets count from the
+# mean flop, and the master port's paths into the W skid's clock gates end at
+# the gates' own clock pins, well ahead of it: with the tree of nine sizes they
+# came out at +33 ps routed, against +41 ps before, with the 10 ps margin.
+set clock_setup_margin 45
 set hold_margin 5
 set port_buffer BUFx2_ASAP7_75t_L
 set case_ports {test_mode scan_en mbist_en}
@@ -67,7 +72,12 @@ set scan_strip 2.7
 set trunk_cell BUFx12f_ASAP7_75t_L
 set trunk_half_cell BUFx6f_ASAP7_75t_L
 set trunk_step 170.0
-set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Nine sizes: with four (x4, x6f, x8, x12f) one step moved a routed leaf by 14
+# to 19 ps, and the builder left 17.8 ps of its own skew; with nine it left 14.0 ps,
+# and the routed spread over flops and slice registers fell from 27.4 to 23.5
+# ps at SS.
+set clock_cells {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 # The builder gets 15 ps less, as routing moved the gated branches by up to 13 ps.
 set tree_skew 15
