@@ -110,9 +110,14 @@ same.
      - tied or held by case analysis
 
 On the top with planned bus repeaters (commit 002118e, *Top: planned bus
-repeaters*) the top's worst margins over all groups are 64.9 ps input setup,
+repeaters*) the top's worst margins over all groups were 64.9 ps input setup,
 26.3 ps input hold, 5.7 ps output setup (``s_axi_rdata[125]`` of
-``u_slice7``) and 17.1 ps output hold; the slice's side is unchanged.
+``u_slice7``) and 17.1 ps output hold. With the clock of double spacing and
+nine sizes (commit c55025f, *Top: clock skew by cause*), where the slices'
+clock pins lie within 5.4 ps of each other at SS against 23.3 ps before,
+they are 86.2 ps input setup (``r_in_data[14]`` of ``u_slice3``), 26.1 ps
+input hold, 25.9 ps output setup (``s_axi_rdata[118]`` of ``u_slice1``) and
+19.2 ps output hold; the slice's side is unchanged.
 
 The top's margins come from ``make final-checks`` (the worst over the eight
 copies, R0 and MX, at SS for setup and FF for hold). The slice's come from

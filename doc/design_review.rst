@@ -337,6 +337,18 @@ repeaters*).
      - ``make final-checks`` on 002118e: input setup margins of ``u_slice3``
        and ``u_slice7`` at least 64.9 ps
 
+On the top of commit c55025f (the clock of double spacing and nine sizes,
+*Top: clock skew by cause*) the same runs read: the least output setup
+margin 25.9 ps (``u_slice1``, ``s_axi_rdata[118]``; DR-19) and input setup
+margins of at least 86.2 ps (DR-28) in ``make final-checks``; worst
+transition on a planned repeater's net 207.1 ps at SS, setup through a
+planned repeater +143.0 ps at SS and hold +26.3 ps at FF in ``make
+bus-nets-top`` (DR-20, DR-21, DR-22, DR-26); 984 cells of stock repair
+(DR-23); flat hold +7.5 ps (func) and +2.4 ps (mbist) at FF, and the top's
+sign-off ``slack`` +8.7 ps of hold (DR-26); global route over the adjusted
+capacity by 324 tracks, one on each edge, with no violation after detailed
+routing (DR-18).
+
 The review also found four slips of arithmetic or wording in the plan (the
 delay at 214 um, the reach of ``BUFx2``, two figures for the station gate,
 the trunk on a power pair), which are corrected or taken up there.

@@ -761,12 +761,11 @@ of ``clk`` and is not balanced to it.
    * - path from the pin to any tap
      - 654.9
 
-The trunk's nets take a non-default rule of twice the width and spacing and
-route on M6 along the spine and M7 across it. The repeater is ``BUFx12f``. At
-SS its delay rises 0.45 ps per fF of load over the range it drives (about
-0.45 kOhm), with about 15 ps at no load and 2.3 fF at its input. M6 has
-11.9 Ohm/um and 0.176 fF/um at single width, so at double width a stage of
-length L takes
+The trunk's nets route on M6 along the spine and M7 across it, at twice the
+layer's spacing. The repeater is ``BUFx12f``. At SS its delay rises 0.45 ps
+per fF of load over the range it drives (about 0.45 kOhm), with about 15 ps
+at no load and 2.3 fF at its input. M6 has 11.9 Ohm/um and 0.176 fF/um at
+single width, so at double width a stage of length L would take
 
    t(L) = 15 + 0.45 (0.18 L + 2.3) + 0.0059 L (0.09 L + 2.3) ps,
 
@@ -775,26 +774,72 @@ per 100 um at single width and 49 at the 60 um steps on M5 that the trunk had
 before. The curve is flat near its minimum, so the stages are at most 170 um:
 two on the feed and one on each branch.
 
-The router does not hold the rule. In the routed top of commit 002118e every
-wire of both trunks is written as taper, so at the default width: all 75
-shapes of ``clk_feed_1_out``, and the one straight M6 run of
-``cfg_clk_feed_1_out`` from x = 380.3 to 540.1 um too. ``clk``'s centre line
-(y = 79.92 um) also lies on one of the spine's M6 power pairs, so its feed
-jogs between M6 and M7 in 53 pieces, where ``cfg_clk``'s, 4.32 um north
-between two pairs, runs straight. On extracted wires at SS the feed stage from
-``clk_feed_1`` to ``clk_feed`` (169.4 um) takes 73.6 ps, 36.6 ps in the cell
-and 37.0 ps on the wire, against 49 ps from the derivation at double width
-and 64.5 ps at single width. A trial with ``clk``'s trunk 4.32 um south of
-the centre line, between two pairs, routed straight, and put the flops
-about 8 ps earlier and their spread at 28.8 ps; it is not in this layout.
-Why the router tapers a straight run with free tracks beside it is not
-known.
+Double width cannot be held on these layers. The technology LEF's width
+tables for M6 and M7 allow wires of 0.032, 0.16, 0.288, 0.416 and 0.544 um,
+and 0.064 um is not among them. Given a rule of twice the width and spacing,
+the router kept every trunk wire at the least width and without the rule's
+spacing, and wrote it all as taper (commit 002118e: all 75 shapes of
+``clk_feed_1_out``, and the one straight M6 run of ``cfg_clk_feed_1_out``).
+The tree was then balanced on wires of half the resistance that they were
+routed with: the feed stage took 73.6 ps per 169.4 um routed (37.0 ps of it
+on the wire, against 16.3 ps estimated), and the east end's branch, with the
+most trunk stages, came 12 ps later after routing than the western columns
+(*Clock record*). A rule of the table's next width, 0.16 um, routed with
+36.4 ps of spread over the top's flops; it is not used. The rule is now twice
+the spacing at the least width, and the router holds it: in the layout of
+commit c55025f, 1.0 um of the trunks' 1,356 um of path wire is written as
+taper, all at pins. On extracted wires at SS the trunk's stages take:
+
+.. list-table:: Routed trunk stages at SS, commit c55025f (cell and wire, driver input to next trunk input)
+   :header-rows: 1
+
+   * - Stage
+     - Length (um)
+     - Delay (ps)
+     - ps per 100 um
+   * - ``clk`` feed, ``clk_feed_1`` to ``clk_feed``
+     - 169.6
+     - 69.0 (34.7 cell, 34.3 wire)
+     - 40.7
+   * - ``cfg_clk`` feed, straight on M6
+     - 169.4
+     - 56.4 (30.0 cell, 26.4 wire)
+     - 33.3
+   * - east end, ``clk_east_1`` to ``clk_east_2`` (one builder buffer between)
+     - 169.3
+     - 74.2
+     - 43.9
+   * - ``clk_pair_east`` to the column taps
+     - 85.7
+     - 46.0
+     - 53.7
+   * - ``clk_pair_west`` to the column taps
+     - 85.5
+     - 39.9
+     - 46.6
+   * - ``clk_east_2`` to the east end's tap
+     - 87.7
+     - 41.6
+     - 47.4
+
+The derivation gives 29 ps per 100 um at double width and 37 at single
+width. The single-width trunk's long stages come within 10% of the latter
+(``cfg_clk``'s feed under it, ``clk``'s 10% over), and the 86 um branches,
+short of the curve's flat part, take 46 to 54 ps per 100 um. ``clk``'s centre
+line (y = 79.92 um) lies on one of the spine's M6 power pairs, so its feed
+still jogs between M6 and M7 (59 pieces), where ``cfg_clk``'s, 4.32 um north
+between two pairs, runs straight; the feed is common to every tap and adds
+latency, not skew.
 
 The tree builder grows the trees below the taps and balances them, with the
 insertion delay of the slice's timing view counted at each slice pin. It gets
 a skew bound of 15 ps against the 30 ps target, since routing moved the gated
-branches by up to 13 ps after the tree was built. It still adds a few buffers
-on the trunk's branches where the sinks behind a tap call for them. Each
+branches by up to 13 ps after the tree was built, and nine buffer sizes
+(``BUFx3`` to ``BUFx12f``): with four (``BUFx4``, ``BUFx6f``, ``BUFx8``,
+``BUFx12f``) one size step moved a routed leaf by 14 to 19 ps, and the
+builder reported 17.8 ps of its own skew, against 14.0 ps with nine. It still
+adds a few buffers on the trunk's branches where the sinks behind a tap call
+for them. Each
 lockup latch then moves to the nearest leaf net of free-running flops on its
 own clock, because the builder left it on a leaf of its own, up to 25 ps
 ahead of the flops. The clock stage's tap report gives the slices' arrival
@@ -932,10 +977,10 @@ of ``make signoff``), and flat timing covers both levels at once
 (``make flat-timing-top``). Each check fails on anything it cannot read, and
 each has a bad case in ``tests/cases/final_checks`` that it rejects
 (``make final-checks-bad``). The figures below are from the layouts of
-commit 002118e (the top with planned bus repeaters, final DEF
-``107ef1417fa4922c``; the slice's of release 1.0, ``7e0cb6daeb249c98``), as
-``make flat-timing-top`` and ``make final-checks`` gave them (run record
-*Top: planned bus repeaters*).
+commit c55025f (the top with planned bus repeaters and the clock of double
+spacing and nine sizes, final DEF ``db03c4cca20b1115``; the slice's of
+release 1.0, ``7e0cb6daeb249c98``), as ``make flat-timing-top`` and ``make
+final-checks`` gave them (run record *Top: clock skew by cause*).
 
 Flat timing
 ~~~~~~~~~~~
@@ -955,20 +1000,20 @@ the slices' registers would otherwise move that reference.
      - Setup, FF
      - Hold, FF
    * - func
-     - 39.4
+     - 63.6
      - 20.6
-     - 198.9
-     - 6.5
+     - 214.5
+     - 7.5
    * - mbist
-     - 39.4
+     - 63.6
      - 20.6
-     - 198.9
+     - 214.5
      - 2.4
    * - shift
-     - 226.5
+     - 242.2
      - 20.6
-     - 490.9
-     - 6.5
+     - 504.1
+     - 7.5
 
 Final checks
 ~~~~~~~~~~~~
@@ -982,7 +1027,7 @@ Final checks
      - State
    * - SLVT share
      - at most 28% of cells
-     - slice 0.1%, top 0.2%
+     - slice 0.1%, top 0.7% (228 of 33,163)
      - met
    * - channels between slices
      - at most 12 um
@@ -1006,69 +1051,131 @@ Final checks
      - met
    * - top clock skew, flops and slice registers
      - 30 ps
-     - ``clk`` 29.9 ps at SS, 22.7 ps at FF; ``cfg_clk`` 15.0 and 9.1 ps
-     - met, with 0.1 ps to spare at SS; the 25 ps target is open
+     - ``clk`` 23.6 ps at SS, 20.3 ps at FF; ``cfg_clk`` 14.9 and 9.7 ps
+     - met, and within the 25 ps target at SS and FF
    * - slice port budgets at every copy, R0 and MX, func and mbist
      - the slice's own budgets
-     - worst margins: input setup 64.9 ps, input hold 26.3 ps, output setup
-       5.7 ps (``u_slice7``, ``s_axi_rdata[125]``), output hold 17.1 ps
+     - worst margins: input setup 86.2 ps, input hold 26.1 ps, output setup
+       25.9 ps (``u_slice1``, ``s_axi_rdata[118]``), output hold 19.2 ps
      - met
 
 Clock insertion is reported, not judged: the slice's ``clk`` reaches its
 registers 224.6 ps after its pin at SS and 133.2 ps at FF, and the top's
-registers and the slices' registers are clocked on the mean 609.9 and
-606.9 ps after the top's clock pin at SS, 380.0 and 384.8 ps at FF. Each
+registers and the slices' registers are clocked on the mean 580.3 and
+584.5 ps after the top's clock pin at SS, 361.1 and 371.3 ps at FF. Each
 side's margin on each budget group is in *lightship-axi port budgets*.
+
+Clock record
+~~~~~~~~~~~~
 
 The top's skew came out between 27.1 and 38.1 ps at SS over the builds of
 the closure work, each with a slice and a top synthesized and placed anew
 (*Top: clock by equal paths, hold on routed wires, budgets with the clock's
-variation*). The spread is set by the tree
-builder, which reports about 22 ps of its own before routing and does not go
-lower with a tighter bound, and by a few groups behind clock gates that come
-out late after routing. The 30 ps bound therefore holds in this build but is
-not assured in the next.
+variation*), and at 29.9 ps in the layout of commit 002118e. The clock
+stage, the global route and the routing each write the late arrival of
+``clk`` at the top's flops by clock-gate group (``6_tree_clock.rpt``,
+``7_global_route_clock.rpt``, ``8_route_clock.rpt``); the final checks add
+the slices' registers.
 
-The clock stage, the global route and the routing each write the late
-arrival of ``clk`` at the top's flops by clock-gate group
-(``6_tree_clock.rpt``, ``7_global_route_clock.rpt``, ``8_route_clock.rpt``).
-On the layout of commit 002118e the flops spread over 577.3 to 612.8 ps after
-the tree (placement estimates), 592.5 to 633.0 ps after global route, and
-592.2 to 622.1 ps routed. From tree to routing the west column's groups
-(station 0 and the slices of column 0 at their pins) drift 9 to 10 ps later,
-and the groups behind the W skid's and the arbiters' gates in the east end 27
-to 29 ps later; on one W skid flop 12.5 ps of that comes on the feed, which
-every tap shares, 8.8 ps on the east end's branch and 4 ps in the leaves.
-The east end's groups so end on the late side of the window and station 0's
-on the early side. The 25 ps target at SS is open. What was tried on this
-layout, each from the placed database:
+.. list-table:: The top's ``clk`` flops at SS by stage (ps; the skew of the final checks counts the slices' registers too)
+   :header-rows: 1
 
-.. list-table:: Clock trials, top ``clk`` flops on routed wires (SS)
+   * - Stage
+     - 002118e
+     - c55025f
+   * - after the tree (placement estimates)
+     - 577.3 to 612.8
+     - 583.5 to 607.1
+   * - after global route
+     - 592.5 to 633.0
+     - 589.7 to 621.6
+   * - routed (extracted wires)
+     - 592.2 to 622.1
+     - 567.6 to 591.2
+   * - slices' registers, routed (pin plus the slice's 224.6 ps)
+     - 597.6 to 620.9
+     - 582.5 to 587.9
+   * - skew, flops and slices' registers, SS / FF
+     - 29.9 / 22.7
+     - 23.6 / 20.3
+
+On 002118e, from tree to routing, the west column's groups (station 0 and
+the slices of column 0 at their pins) drifted 9 to 10 ps later, and the
+groups behind the W skid's and the arbiters' gates in the east end 27 to 29
+ps later. Taken stage by stage on the clock's own cells and nets, the taps'
+outputs drifted +13.3 ps (columns 0 and 1), +19.2 ps (columns 2 and 3) and
++25.1 ps (the east end), and the difference lay on the trunk's own nets: the
+routed wire of ``clk_east_1_out`` (95 um) took 14.6 ps against 6.9 ps
+estimated, ``clk_pair_east_out`` 11.7 against 7.3 and ``clk_east_2_out`` 9.8
+against 6.1, while a net of the builder's of like length beside them
+(``clknet_0_clk_east_1_out``, 100 um) took 9.8 against 10.6. Extracted,
+``clk_east_1_out`` had 1,318 Ohm and 19.8 fF, the builder's net 1,365 Ohm and
+14.1 fF: the trunk's wire had a single-width wire's resistance, where the
+tree had been balanced on the rule's double width (*Clock trunks*). The east
+end's branch has the most trunk stages, so it gained the most.
+
+Two changes went into the flow (commit c55025f). The trunk's rule doubles
+the spacing alone, so that the estimate and the routed wire are of one width:
+the trunk's routed wires then lay within 1.2 ps of their estimates, the feed
+aside (34.2 against 28.3 ps, shared by every tap), and the spread over flops
+and slices' registers fell to 27.4 ps. And the tree builder chooses from nine
+buffer sizes instead of four, which left 23.5 ps. With the trunk's new
+timing the master port's paths into the W skid's clock gates came out at
++33.2 ps routed (+41.0 before), so the repair after the tree aims at 45 ps
+of setup; the routed top then reads +59.3 ps of setup and 23.6 ps of skew.
+
+From tree to routing every group now comes earlier: the arbiters by 5.9 to
+6.7 ps, station 2 by 6.0, the east end's gate group ``g_east`` by 6.3,
+the flops without a gate by 9.1, the W
+output, the return path and station 1 by 10.8 to 12.6, station 0 by 16.0 and
+the slices' pins by 13.2. The trunk's cells run 1 to 3 ps a stage faster on
+routed wires than on estimated ones, so the drift grows with the stages on a
+path. The spread it leaves is within the 25 ps target at SS and FF; it is
+not corrected further. What was tried, each from the placed database:
+
+.. list-table:: Clock trials, top ``clk`` on routed wires (SS)
    :header-rows: 1
 
    * - Trial
-     - Flops' spread (ps)
+     - Spread of flops, and with the slices' registers (ps)
      - Kept
-   * - this layout: trunk rule, builder bound 15 ps
-     - 29.9 (29.9 with the slices' registers)
-     - yes
-   * - no trunk rule
-     - 25.7 (27.4 with the slices' registers)
-     - no, the rule is asked for
-   * - ``clk``'s trunk off the power pair
-     - 28.8 (28.8)
+   * - 002118e: rule of double width and spacing, four sizes, builder bound 15 ps
+     - 29.9, 29.9
      - no
-   * - builder bound 0 ps (no skew on purpose)
+   * - rule of double spacing alone
+     - 25.7, 27.4
+     - yes
+   * - rule of 0.16 um width (the width table's next) and double spacing
+     - 36.4 (global route 57.0)
+     - no
+   * - double spacing, and the builder's wire values set to the routed ones
+       (13.65 Ohm/um, 0.140 fF/um)
+     - 25.7, 27.4: the same tree
+     - no effect
+   * - double spacing and nine buffer sizes
+     - 23.5, 23.5
+     - yes
+   * - the same, repair after the tree aiming at 45 ps of setup (c55025f)
+     - 23.6, 23.6
+     - yes
+   * - routed ECO on the double-spacing layout: one size step on each leaf
+       buffer within 3 ps of either end, four sizes
+     - 34.5 (leaves moved 14 to 19 ps a step)
+     - no
+   * - earlier, on 002118e: ``clk``'s trunk off the power pair
+     - 28.8, 28.8
+     - no
+   * - earlier, on 002118e: builder bound 0 ps (no skew on purpose)
      - 44.9
      - no
-   * - builder bound 5 or 8 ps, or no useful skew
+   * - earlier, on 002118e: builder bound 5 or 8 ps, or no useful skew
      - 29.9, the same tree
      - no
-   * - routed ECO sizing leaf buffers whose sinks lie over 6 or 8 ps from
-       the median, three rounds
+   * - earlier, on 002118e: routed ECO sizing leaf buffers whose sinks lie
+       over 6 or 8 ps from the median, three rounds
      - 32.6 to 37.0
      - no
-   * - the router's own evening out of the tree
+   * - earlier, on 002118e: the router's own evening out of the tree
      - 32.8 routed; it counts the slices' pins without their insertion
        (228 ps of skew by its count)
      - no

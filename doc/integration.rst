@@ -57,20 +57,20 @@ interface. The hand-off SDC of each corner carries the arrival as a number.
      - 41.1
    * - ``lightship_axi``, from the top's pin to its own registers
      - ``clk``
-     - 609.9 (592.1 to 622.1)
-     - 380.0 (369.7 to 390.1)
+     - 580.3 (567.6 to 591.2)
+     - 361.1 (352.1 to 367.4)
    * - ``lightship_axi``, from the top's pin to the slices' registers
      - ``clk``
-     - 606.9
-     - 384.8
+     - 584.5
+     - 371.3
    * - ``lightship_axi``, from the top's pin to its own registers
      - ``cfg_clk``
-     - 449.8
-     - 285.3
+     - 444.5
+     - 281.5
 
-The figures are from ``make final-checks`` on the layouts of commit 002118e
-(the top with planned bus repeaters, *Top: planned bus repeaters*), with
-extracted wires at both levels.
+The figures are from ``make final-checks`` on the layouts of commit c55025f
+(the top with planned bus repeaters and the clock of double spacing and nine
+sizes, *Top: clock skew by cause*), with extracted wires at both levels.
 
 Resets
 ------
@@ -284,9 +284,9 @@ In the top's Liberty views the delay arcs carry no on-chip variation derate,
 so the SoC's own cell derate applies to them as to any cell, while the setup
 and hold arcs hold the derates already. Timed that way, the views agreed with
 flat timing across both levels within 2.7 ps on the arcs compared on release
-1.0.1's layouts (*Hand-off views on the release layouts*), and within 2.3 ps
-on those of commit 002118e (``make view-arcs-top``, worst at
-``s0_axi_rdata[0]``, late fall at SS). The
+1.0.1's layouts (*Hand-off views on the release layouts*), and within 2.2 ps
+on those of commit c55025f (``make view-arcs-top``, worst at
+``s0_axi_rdata[0]``, late rise at SS). The
 slice's views are written by the same script. The views are written in func
 and have no arc on ``test_mode``, ``scan_en`` and ``mbist_en``.
 
@@ -295,8 +295,8 @@ a register near the mean of the tree, which the sign-off command's helper
 finds when they are read. In the hand-off SDC that arrival is part of each
 delay, so every port delay is a plain number counted from the clock's edge at
 the port, and no file is sourced. The arrival follows the corner (at the top
-the reference register's ``clk`` arrives at 530.3 to 609.9 ps at SS and at
-333.0 to 379.9 ps at FF, early to late, on the layouts of commit 002118e), which is why there is one file for
+the reference register's ``clk`` arrives at 504.2 to 580.4 ps at SS and at
+316.2 to 361.0 ps at FF, early to late, on the layouts of commit c55025f), which is why there is one file for
 each mode and corner.
 
 A delay counted from a register's clock pin also earns a credit. An output's
@@ -317,22 +317,23 @@ it, in the files of release 1.0, the top's output hold read -7.9 ps at FF and
 Before a file is kept it is read back in a session of its own, and its worst
 slacks over all paths, from the inputs and to the outputs, in setup and hold,
 must equal those of the mode's own constraints within 0.005 ps. On the
-layouts of commit 002118e all 18 files of both levels read the same. The
-worst port slacks are 39.8 ps setup and 19.4 ps hold at the top (inputs, at
+layouts of commit c55025f all 18 files of both levels read the same. The
+worst port slacks are 63.4 ps setup and 14.4 ps hold at the top (inputs, at
 SS and FF) and 50.2 ps setup and 4.5 ps hold at the slice (outputs at SS and
 inputs at FF, both in mbist); on release 1.0.1's layouts the top's were
-39.4 ps and 6.4 ps. A file that drops the credit is rejected (``make
+39.4 ps and 6.4 ps, on those of commit 002118e 39.8 ps and 19.4 ps. A file that drops the credit is rejected (``make
 check-handoff-sdc-bad``). These figures come from ``make handoff-views`` on
-the layouts of commit 002118e; the views' arcs against flat timing come from
-``make view-arcs-top`` (*Hand-off views on the release layouts* for release
-1.0.1's layouts, *Top: planned bus repeaters* for 002118e's).
+the layouts of commit c55025f (the slice's files are those of its unchanged
+layout); the views' arcs against flat timing come from ``make view-arcs-top``
+(*Hand-off views on the release layouts* for release 1.0.1's layouts, *Top:
+clock skew by cause* for c55025f's).
 
 Four documents are written by scripts from the final layouts, the chain maps
 and the RTL, and are committed with them: *lightship-axi pin order,
 lightship_axi* and *lightship-axi pin order, port_slice* (``make
 pin-order``), *lightship-axi BIST map* (``make bist-map``) and
 *lightship-axi scan map* (``make scan-map``). The copies in the repository
-were written from the layouts of commit 002118e, whose final DEFs have the
-SHA-256 digests ``107ef1417fa4922c`` (top) and ``7e0cb6daeb249c98`` (slice). Each
+were written from the layouts of commit c55025f, whose final DEFs have the
+SHA-256 digests ``db03c4cca20b1115`` (top) and ``7e0cb6daeb249c98`` (slice). Each
 names the digest of every file it was read from, and must be written again
 whenever a layout changes.

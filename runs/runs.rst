@@ -261,6 +261,17 @@ is an estimate.
      - 3,670 and 6,473
      - 118b011, RTL frozen at 615c0ba
      - lightship_axi_repeaters_1
+   * - top, clock of double spacing and nine sizes, working build of c55025f
+     - routed top, hand-off views, final checks, flat timing, sign-off
+       placement, power and slack
+     - 66.7 top, 63.6 flat
+     - 0
+     - 8.7 top, 2.4 flat
+     - 324 at global route (one track on each of 324 edges, over the adjusted capacity)
+     - 0
+     - 3,670 and 6,422
+     - c55025f (record a77765a), RTL frozen at 615c0ba
+     - lightship_axi_clock_1
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.

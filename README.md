@@ -14,26 +14,33 @@ of the configuration ring and scan chains.
 
 Release 1.0.1 is commit 0a954ce, signed off at both levels with the release
 bars (*Release 1.0.1*, `runs/release_1_0_1.rst`). Since then the top's buses
-run on planned repeaters (*lightship-axi floorplan*, Spine buses): the top's
-routed cells fell from 51,794 to 33,385, its timing and electrical repair
-from 22,961 cells to 3,829 with the planned ones, its cell area from 7,889 to
-6,473 um2 and its own power from 12.32 to 11.69 mW, with flat setup within
-1 ps of 1.0.1's (*Top: planned bus repeaters*,
-`runs/lightship_axi_repeaters_1.rst`). A clean checkout of commit 118b011 beside the
-locked limits, built from nothing by `make signoff SIGNOFF_ARGS=--release`,
-gave SIGNOFF PASS at both levels, and scan shift, the gate-level BIST run,
-the four-state reset check, flat timing and the final checks passed. The 25 ps target
-for the top's `clk` skew is not met (29.9 ps at SS), so this layout is not
-released as 1.1. The RTL is frozen at commit 615c0ba and the slice's layout
-is that of release 1.0.
+run on planned repeaters (*lightship-axi floorplan*, Spine buses; commit
+002118e, *Top: planned bus repeaters*, `runs/lightship_axi_repeaters_1.rst`),
+and its clock tree was corrected by cause (commit c55025f, *Top: clock skew
+by cause*, `runs/lightship_axi_clock_1.rst`): the trunk's rule of double
+width, which the layers' width tables cannot hold, is now one of double
+spacing, and the tree is built from nine buffer sizes. The top's routed
+cells fell from 51,794 to 33,163, its timing and electrical repair from
+22,961 cells to 3,882 with the planned ones, its cell area from 7,889 to
+6,422 um2 and its own power from 12.32 to 11.57 mW; its `clk` skew over its
+flops and the slices' registers is 23.6 ps at SS and 20.3 ps at FF, and
+setup reads +66.7 ps at the top and +63.6 ps in flat timing. These figures
+come from the working build of c55025f; the run with the release bars from a
+clean checkout has not been made on this layout, so it is not released as
+1.1 yet. The RTL is frozen at commit 615c0ba and the slice's layout is that
+of release 1.0.
 
 ## Targets and measured results
 
 Figures name the commit of the design they were measured on and the run
-record in `runs/` that holds them. The planned-repeater top was measured in a
-clean checkout of commit 118b011 beside the locked limits, built from nothing
-by `make signoff` with the release bars (*Top: planned bus repeaters*,
-`runs/lightship_axi_repeaters_1.rst`); its layouts are those of 002118e.
+record in `runs/` that holds them. Rows naming c55025f or a77765a were read
+from the working build of the top with the clock of double spacing and nine
+sizes (*Top: clock skew by cause*, `runs/lightship_axi_clock_1.rst`; a77765a
+is c55025f with the record renewed). Rows naming 118b011 were measured on the
+planned-repeater top of 002118e in a clean checkout of 118b011 beside the
+locked limits, built from nothing by `make signoff` with the release bars
+(*Top: planned bus repeaters*, `runs/lightship_axi_repeaters_1.rst`), and
+are not yet measured on c55025f's layout.
 Release 1.0.1's figures are in *Release 1.0.1*. "Bench" figures come from
 the sign-off command's bench check; the RTL and the bench are those of
 release 1.0.1.
@@ -46,49 +53,53 @@ release 1.0.1.
 | R latency, no contention | at most 9 cycles | 9 | 118b011, lightship_axi_repeaters_1 (bench `latency`) | met |
 | Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`) | 118b011, lightship_axi_repeaters_1 | met |
 | Slice timing, all modes and corners | 0 ps or more | setup +75.7 ps, hold +1.5 ps (mbist, FF) | 118b011, lightship_axi_repeaters_1 | met |
-| Top timing, all modes and corners | 0 ps or more | setup +43.2 ps (SS), hold +1.5 ps (FF); slack 63 of 63 | 118b011, lightship_axi_repeaters_1 | met, hold thin |
-| Top setup against release 1.0.1 | no more than 5 ps below +43.1 ps (top) and +40.1 ps (flat) | +43.2 ps top, +39.4 ps flat | 118b011, lightship_axi_repeaters_1 | met |
-| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +39.4 ps (func, SS), hold +2.4 ps (mbist, FF) | 118b011, lightship_axi_repeaters_1 | met |
-| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 64.9 ps, input hold 26.3 ps, output setup 5.7 ps, output hold 17.1 ps | 118b011, lightship_axi_repeaters_1 (final checks) | met |
-| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (release 1.1) | 29.9 ps at SS, 22.7 ps at FF | 118b011, lightship_axi_repeaters_1 (final checks) | 30 ps met; 25 ps at SS open |
+| Top timing, all modes and corners | 0 ps or more | setup +66.7 ps (SS), hold +8.7 ps (FF) (sign-off `slack`) | a77765a, lightship_axi_clock_1 | met |
+| Top setup against release 1.0.1 | no more than 5 ps below +43.1 ps (top) and +40.1 ps (flat) | +66.7 ps top, +63.6 ps flat | a77765a, lightship_axi_clock_1 | met |
+| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +63.6 ps (func, SS), hold +2.4 ps (mbist, FF) | c55025f, lightship_axi_clock_1 | met |
+| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 86.2 ps, input hold 26.1 ps, output setup 25.9 ps, output hold 19.2 ps | c55025f, lightship_axi_clock_1 (final checks) | met |
+| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (release 1.1) | 23.6 ps at SS, 20.3 ps at FF | c55025f, lightship_axi_clock_1 (final checks) | met |
 | Slice clock skew | at most 15 ps | 11.2 ps at SS, 8.8 ps at FF | 118b011, lightship_axi_repeaters_1 (final checks) | met |
 | Slice static IR drop | 1% of the 3% | 0.49% | 118b011, lightship_axi_repeaters_1 | met |
 | Top static IR drop | 2% of the 3% | VDD 1.48% | 118b011, lightship_axi_repeaters_1 | met |
 | Macro paths, setup slack with collars | at least 45 ps | 492.1 ps worst | 118b011, lightship_axi_repeaters_1 (final checks) | met |
-| SLVT share | at most 28% of cells | slice 0.1%, top 0.2% | 118b011, lightship_axi_repeaters_1 (final checks) | met |
+| SLVT share | at most 28% of cells | slice 0.1%, top 0.7% | c55025f, lightship_axi_clock_1 (final checks) | met |
 | Channels between slices | at most 12 um | 4.536 um | 118b011, lightship_axi_repeaters_1 (final checks) | met |
 | Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | 118b011, lightship_axi_repeaters_1 | met |
 | Slice start utilization | 54% | 54.4% at the floorplan, 68.1% routed | 118b011, lightship_axi_repeaters_1 (final checks) | met |
 | Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,931 to 1,932 (2.9% apart); all shift (`make scan-shift`) | 118b011, lightship_axi_repeaters_1 | met |
 | Slice cells | about 25,000 | 16,323 synthesized, 22,091 placed | 118b011, lightship_axi_repeaters_1 | below the estimate |
-| Top cells | about 16,000 | 21,594 synthesized; routed 33,385: 21,598 logic, 2,898 planned repeaters, 931 timing and electrical repair, 4,059 port buffers, 2,557 hold, 1,341 clock tree (release 1.0.1: 51,794) | 002118e, lightship_axi_repeaters_1 | above the estimate |
-| Top bus repeaters and repair | at most the plan's total plus 10% (4,359) | 3,829 (2,898 planned, 931 stock) against a plan of 3,963 | 002118e, lightship_axi_repeaters_1 | met |
-| Top cell area | below release 1.0.1's 7,889 um2 | 6,473 um2 | 118b011, lightship_axi_repeaters_1 (sign-off `placement`) | met |
-| Top's own power, workload run | below release 1.0.1's 12.32 mW | 11.69 mW (block 330.01 mW with the slices) | 002118e, lightship_axi_repeaters_1 (sign-off `power`) | met |
+| Top cells | about 16,000 | 21,594 synthesized; routed 33,163: 21,581 logic, 2,898 planned repeaters, 984 timing and electrical repair, 4,059 port buffers, 2,287 hold, 1,353 clock tree (release 1.0.1: 51,794) | c55025f, lightship_axi_clock_1 | above the estimate |
+| Top bus repeaters and repair | at most the plan's total plus 10% (4,359) | 3,882 (2,898 planned, 984 stock) against a plan of 3,963 | c55025f, lightship_axi_clock_1 | met |
+| Top cell area | below release 1.0.1's 7,889 um2 | 6,422 um2 | a77765a, lightship_axi_clock_1 (sign-off `placement`) | met |
+| Top's own power, workload run | below release 1.0.1's 12.32 mW | 11.57 mW (block 329.88 mW with the slices) | a77765a, lightship_axi_clock_1 (sign-off `power`) | met |
 | Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 30 of 30 (1 more equivalent), 20 of 20 (2 more equivalent) | 118b011, lightship_axi_repeaters_1 | met |
 | Mutants, top | the same bars | 30 of 30, 20 of 20 (2 more equivalent) | 118b011, lightship_axi_repeaters_1 | met |
 | Line and branch coverage | the sign-off command's bar: 90% | top 99.81% and 99.54%, slice 99.73% and 99.70% | 118b011, lightship_axi_repeaters_1 | met |
-| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 19.4 ps (inputs, FF), slice 4.5 ps (mbist FF) | 002118e, lightship_axi_repeaters_1 (`make handoff`) | met |
+| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 14.4 ps (inputs, FF), slice 4.5 ps (mbist FF) | c55025f, lightship_axi_clock_1 (`make handoff`) | met |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars | 118b011, lightship_axi_repeaters_1 | met |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars | 118b011, lightship_axi_repeaters_1 | met |
 
 ## Open items
 
-- The top's `clk` skew is 29.9 ps at SS (22.7 ps at FF): the project's 30 ps
-  check passes, the 25 ps asked of release 1.1 does not. After the tree the
-  top's flops spread over 577 to 613 ps and routing moves the east end's
-  gated groups 27 to 29 ps later, the west column's 9 to 10. No trial on this
-  layout reached 25 ps (*lightship-axi floorplan*, Clock trunks).
-- The router writes the trunks' double-width rule as taper over all of their
-  wire, and `clk`'s trunk lies on an M6 power pair, so its feed jogs; the
-  feed stage takes 73.6 ps per 169 um against 49 ps derived.
-- Hold is thin: the top's sign-off reads +1.5 ps at FF (a request path from
-  station 2 to the AW queue), the slice's +1.5 ps (mbist, FF) and flat timing
-  +2.4 ps (mbist, FF). The output setup margin at `u_slice7`'s
-  `s_axi_rdata[125]` fell from 36.8 to 5.7 ps; its cause was not looked into.
+- Release 1.1 needs the run with the release bars from a clean checkout on
+  the layout of c55025f; until it passes, release 1.0.1 stays the signed
+  release.
+- The trunk's rule is double spacing at the least width: M6 and M7 allow no
+  0.064 um wire (their width tables list 0.032, 0.16, 0.288, 0.416 and
+  0.544 um), so double width cannot be held, and a rule of 0.16 um routed
+  with 36.4 ps of skew. The 170 um feed stages take 33 (`cfg_clk`, straight)
+  and 41 ps (`clk`) per 100 um routed, against the derivation's 29 at double
+  width and 37 at single width
+  (*lightship-axi floorplan*, Clock trunks). `clk`'s feed still lies on an M6
+  power pair and jogs (59 pieces); it adds latency, shared by every tap.
+- From tree to routing every clock group now comes 6 to 16 ps earlier, the
+  trunk's cells running 1 to 3 ps a stage faster on routed wires; the spread
+  it leaves is within 25 ps and is not corrected further.
+- Hold is thin in flat timing: +2.4 ps (mbist, FF); the slice's own sign-off
+  reads +1.5 ps (mbist, FF). The top's sign-off reads +8.7 ps.
 - The bus plan's stage spacing counts neither the height between a launch
   repeater and the chain nor the branches to the slice pins (review finding
-  DR-21): the worst transition on a planned net is 216 ps, under Liberty's
+  DR-21): the worst transition on a planned net is 207 ps, under Liberty's
   320 ps and over the 200 ps aimed at. Repeater moves in legalization are not
   reported (DR-25).
 - The slice's `w_out_*` pins stand at its west end, beside the write FIFO,
