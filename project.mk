@@ -33,6 +33,7 @@ ci:
 	$(MAKE) sva-bad
 	$(MAKE) pin-order-bad
 	$(MAKE) check-handoff-sdc-bad
+	$(MAKE) repeater-moves-bad
 
 # SIGNOFF_ARGS passes options such as --record to the whole runs.
 signoff-slice:
@@ -49,6 +50,6 @@ handoff: gds-slice abstract-slice scan-chains-slice gds-top scan-chains-top hand
 
 signoff: handoff
 	status=0; \
-	for target in signoff-slice signoff-top scan-shift bist-gate bist-gate-bad xcheck flat-timing-top final-checks; do \
+	for target in signoff-slice signoff-top scan-shift bist-gate bist-gate-bad xcheck flat-timing-top final-checks repeater-moves-top; do \
 	  $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status

@@ -311,9 +311,12 @@ repeaters*).
      - Nothing bounds how far the legalizer moves a planned repeater, and a
        kept repeater cannot be resized.
      - low
-     - Open: report each repeater's move in the stage.
-     - not measured; the worst transition above bounds its effect in this
-       layout
+     - The stage writes each repeater's planned place before legalizing,
+       and a report compares the final layout with it, bounded at 10 um,
+       under a tenth of the 130 um stage (``make repeater-moves-top``, part
+       of ``make signoff``; its bad inputs in ``make repeater-moves-bad``).
+     - ``make repeater-moves-top`` on the final DEF ``db03c4cca20b1115``:
+       largest move 0.96 um, mean 0.15 um, of 2,898 repeaters
    * - DR-26
      - The hold argument assumed 10 ps of skew between station groups; the
        floorplan measured 23.7 ps at FF.

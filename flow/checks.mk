@@ -95,6 +95,29 @@ final-checks-bad: scripts/final_checks.py
 	  else echo "NOT rejected (exit $$code, wanted $$expected): $$*"; status=1; fi; echo; \
 	done; exit $$status
 
+# REPEATER MOVES
+# How far each planned bus repeater lies in the final layout from the place
+# that the repeater stage planned for it; judged against 10 um, under a tenth
+# of the plan's 130 um stage. The bad inputs: a repeater planned 25 um from
+# its place, one that the layout lacks (both misses, exit 1), and a list cut
+# short (unreadable, exit 2); a list within 1 um must pass.
+.PHONY: repeater-moves-top repeater-moves-bad
+REPEATER_MOVES := python3 scripts/repeater_moves.py
+repeater-moves-top: $(TOP)/9_final.odb scripts/repeater_moves.py
+	mkdir -p $(CHECKS_OUT)
+	$(REPEATER_MOVES) $(TOP)/3_repeaters_planned.txt $(TOP)/9_final.def > $(CHECKS_OUT)/lightship_axi_repeater_moves.txt; \
+	  code=$$?; cat $(CHECKS_OUT)/lightship_axi_repeater_moves.txt; exit $$code
+
+MOVES_BAD := tests/cases/repeater_moves
+repeater-moves-bad: scripts/repeater_moves.py
+	status=0; \
+	for check in "1 far" "1 extra" "2 cut_short" "0 near"; do \
+	  set -- $$check; \
+	  $(REPEATER_MOVES) $(MOVES_BAD)/planned_$$2.txt $(MOVES_BAD)/layout.def | tail -1; code=$${PIPESTATUS[0]}; \
+	  if [ $$code -eq $$1 ]; then echo "judged as expected: planned_$$2 (exit $$code)"; \
+	  else echo "NOT judged as expected (exit $$code, wanted $$1): planned_$$2"; status=1; fi; \
+	done; exit $$status
+
 # BUS NETS
 # Transition on the nets of the planned repeaters, and the slack of the paths
 # through them, for the bus plan's record; reported, not judged.

@@ -161,12 +161,14 @@ proc add_repeater {net x y bus} {
   [$inst findITerm Y] connect $out
   $inst setLocation [expr {round($x * $dbu)}] [expr {round([legal_y $y] * $dbu)}]
   $inst setPlacementStatus PLACED
+  lappend ::planned_places [list $name $x [legal_y $y]]
   lappend touched $out
   dict incr per_bus $bus
   return $out
 }
 
 set count 0
+set planned_places {}
 set launched 0
 set sized 0
 set per_bus [dict create]
@@ -252,6 +254,19 @@ puts $out [format "plan_total %d" [expr {$count + $fanout_forecast}]]
 dict for {bus n} $per_bus {
   puts $out [format "bus %s %d" $bus $n]
 }
+close $out
+
+# PLANNED PLACES
+# Each repeater's planned place (lower left corner, um), which the
+# legalization and every later stage may move it from; the repeater move
+# report compares the final layout with it.
+set out [open $build/3_repeaters_planned.txt w]
+puts $out "repeater x_um y_um"
+foreach place $planned_places {
+  lassign $place name x y
+  puts $out [format "%s %.3f %.3f" $name $x $y]
+}
+puts $out end
 close $out
 puts "planned repeaters: $count on [llength $bus_nets] bus nets ([join [dict values $per_bus] { }])"
 estimate_parasitics -placement

@@ -100,8 +100,7 @@ release 1.0.1.
 - The bus plan's stage spacing counts neither the height between a launch
   repeater and the chain nor the branches to the slice pins (review finding
   DR-21): the worst transition on a planned net is 207 ps, under Liberty's
-  320 ps and over the 200 ps aimed at. Repeater moves in legalization are not
-  reported (DR-25).
+  320 ps and over the 200 ps aimed at.
 - The slice's `w_out_*` pins stand at its west end, beside the write FIFO,
   so the top's W path crosses a slice's width and the W budget is 600 ps.
 - The RTL sends the subbursts of a SIZE 7 INCR burst (wider than the bus)
@@ -121,8 +120,9 @@ release 1.0.1.
 | --- | --- |
 | `make ci` | the test command: sign-off of lock, design and bench at both levels, mutants, the slice flow through global placement, equivalence of its netlist, early constraint checks of both levels, the floorplan check, the four-state reset check, the protocol checkers in the simulator and the broken cases of the project's own checks |
 | `make handoff` | both levels from the checkout to GDS, and every hand-off view in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode and corner, scan chain map) |
-| `make signoff` | `make handoff`, then the sign-off command at both levels, scan shift, the gate-level BIST run and its broken case, the four-state reset check, flat timing and the final checks; it fails if any of them fails (`SIGNOFF_ARGS=--release` for a release) |
+| `make signoff` | `make handoff`, then the sign-off command at both levels, scan shift, the gate-level BIST run and its broken case, the four-state reset check, flat timing, the final checks and the repeater move report; it fails if any of them fails (`SIGNOFF_ARGS=--release` for a release) |
 | `make flat-timing-top`, `make final-checks` | flat timing across both levels in every mode; the project's own layout checks |
+| `make bus-nets-top`, `make repeater-moves-top` | transition and slack on the planned repeaters' nets; how far each planned repeater lies from its planned place (at most 10 um) |
 | `make sva`, `make sva-bad`, `make sva-limit` | the bench's runs with the protocol checkers bound in; each assertion failing on its broken case; the lowered stall limit |
 | `make bist-gate`, `make bist-gate-bad` | BIST of all 32 macros on the routed netlists; a stuck bit flagged on exactly its macro |
 | `make pin-order`, `make bist-map`, `make scan-map` | the generated hand-off documents, from the final DEFs |
