@@ -553,8 +553,8 @@ period with the 30 ps setup uncertainty and the 5% late derate on data:
 flop with its sink a few microns on: clock to output about 20 ps, repeater
 about 8 ps, against the 8 ps hold uncertainty and the skew between two
 station groups (under 10 ps on the routed tree). The layout's measured
-figures for paths through the planned repeaters are in the run record
-*Release 1.1 layout: planned repeaters*.
+figures for paths through the planned repeaters are in the run records
+*Top: planned bus repeaters* and *Top: clock skew by cause*.
 
 .. list-table:: Planned repeaters on the placed netlist (the stage's report)
    :header-rows: 1
@@ -564,9 +564,9 @@ figures for paths through the planned repeaters are in the run record
    * - W
      - 974
    * - AW
-     - 661
+     - 679
    * - AR
-     - 591
+     - 608
    * - R
      - 390
    * - ring
@@ -577,8 +577,6 @@ figures for paths through the planned repeaters are in the run record
      - 8
    * - reset
      - 3
-   * - other (nets whose ends the stage could not name)
-     - 35
    * - all buses (1,499 launch repeaters, 1,399 along the chains; 2,382
        drivers sized; 3,881 bus nets)
      - 2,898
@@ -586,6 +584,13 @@ figures for paths through the planned repeaters are in the run record
      - 1,065
    * - plan total
      - 3,963
+
+A bus is named by the slice pin, station or port register at a net's ends,
+or one gate further; failing those, by the first named register in the net's
+fan-out cone. The last rule names 35 nets of the arbiters' grant
+multiplexers (four-input AND gates 70 um and more from the next gate, with
+only numbered gates up to the output registers), which the stage first
+counted as "other"; the repeaters and the layout are the same either way.
 
 The plan comes well under 8,000 because a repeater is placed only where a
 stage of 130 um or a weak driver's 70 um would otherwise be exceeded; release
@@ -595,34 +600,46 @@ not ask for, and from its cures for crosstalk at the slices' edges, which no
 limit asks for. Both are off at the top (``-keep_resize_below_overflow 0`` in
 global placement; the noise cures in the router's hook).
 
-*On the layout.* The figures are those of the routed top of commit 002118e
-(final DEF ``107ef1417fa4922c``), the layout of the run record *Top: planned
-bus repeaters*.
+*On the layout.* The figures are those of the routed tops of commit 002118e
+(final DEF ``107ef1417fa4922c``, run record *Top: planned bus repeaters*) and
+commit c55025f (final DEF ``db03c4cca20b1115``, run record *Top: clock skew
+by cause*), which share the repeaters' placement.
 
 .. list-table:: Planned against routed
    :header-rows: 1
 
    * - Figure
      - Plan
-     - Routed top
+     - 002118e
+     - c55025f
    * - planned repeaters
+     - 2,898
      - 2,898
      - 2,898
    * - stock repair after the stage (fanout trees, slew and setup buffers)
      - 1,065 (forecast)
      - 931, of which 341 on the scan enable's and the test pins' trees
+     - 984
    * - timing and electrical repair class with the planned repeaters
      - at most 4,359 (plan total plus 10%)
      - 3,829
+     - 3,882
    * - worst transition on a planned repeater's net, SS
      - 200 ps aimed, 320 ps Liberty's limit
      - 216.4 ps, at ``bus_repeater_75/A``
+     - 207.1 ps, at ``bus_repeater_65/A``
    * - worst setup slack through a planned repeater, SS
      - positive
      - +97.3 ps
+     - +143.0 ps
    * - worst hold slack through a planned repeater, FF
      - positive
      - +28.8 ps
+     - +26.3 ps
+   * - largest move of a repeater from its planned place
+     - none set; 10 um checked
+     - not measured
+     - 0.96 um (``bus_repeater_60``), mean 0.15 um
 
 The transition of 216 ps is on a ring link, where the launch repeater stands
 beside ``u_slice3``'s ``cfg_out_data[6]`` on the north edge and the first
@@ -633,7 +650,9 @@ design review*). The spine's crossing counts after global route, against the
 M2, M4 and M6 tracks of the spine (1,737, 1,395 and 1,046), were at most
 1,690 nets at x = 490 um (M2 536, M4 830, M6 445), 58% of three quarters of
 the tracks, and the global route left 5 tracks of overflow (M2 2, M4 2,
-M6 1) that detailed routing closed without violations. ``make
+M6 1) that detailed routing closed without violations; on c55025f's it left
+324 tracks over the adjusted capacity, one on each of 324 edges (M2 75, M4
+156, M6 93), also closed without violations. ``make
 bus-nets-top`` gives the three measured rows.
 
 Master port fences

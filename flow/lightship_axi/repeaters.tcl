@@ -69,6 +69,28 @@ proc bus_of_net {net} {
       }
     }
   }
+  # Further on: the first named register or block pin in the net's fan-out
+  # cone, up to eight gates on (the arbiters' grant multiplexers have only
+  # numbered gates between their queues and their output registers).
+  set frontier [list $net]
+  set seen 0
+  for {set depth 0} {$depth < 8 && [llength $frontier] && $seen < 400} {incr depth} {
+    set next {}
+    foreach far $frontier {
+      foreach iterm [$far getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr seen
+        set inst [$iterm getInst]
+        set bus [bus_of_name $inst [[$iterm getMTerm] getName]]
+        if {$bus ne ""} { return $bus }
+        if {[[$inst getMaster] isSequential]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
   return other
 }
 
