@@ -200,4 +200,43 @@ scan-map``, ``make picture-top picture-routed-top``).
 Run with the release bars
 -------------------------
 
-Not run yet.
+Commit a77765a (c55025f with the record renewed) was cloned beside the
+locked files, and ``make signoff SIGNOFF_ARGS=--release`` ran there from
+nothing with an empty build folder, in 184 minutes (11,018 s). The final
+DEFs came out as in the working build (top ``db03c4cca20b1115``, slice
+``7e0cb6daeb249c98``). Every step passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - sign-off, ``port_slice``, release bars
+     - SIGNOFF PASS, 29 checks; setup +75.7 ps, hold +1.5 ps (mbist, FF),
+       IR 0.49%, 39.79 mW
+   * - sign-off, ``lightship_axi``, release bars
+     - SIGNOFF PASS, 30 checks, record compared (25 of 25 figures); setup
+       +66.7 ps (SS), hold +8.7 ps (FF), slack 63 of 63, IR 1.48%,
+       329.88 mW, cell area 6,422.5 um\ :sup:`2`, wire 890,345 um
+   * - mutants and coverage, both levels
+     - 30 of 30 and 20 of 20 caught at each level; lines and branches: top
+       99.81% and 99.54%, slice 99.73% and 99.70%
+   * - scan shift (``make scan-shift``)
+     - 30 of 30 chains shift; the broken slice chains fail as they must
+   * - gate-level BIST (``make bist-gate``, ``make bist-gate-bad``)
+     - 32 of 32 macros pass in 1,289 cycles; the stuck macro fails alone
+   * - four-state reset check (``make xcheck``)
+     - 82 passed, 0 failed
+   * - flat timing (``make flat-timing-top``)
+     - met in func, mbist and shift; setup +63.6 ps (SS), hold +2.4 ps
+       (mbist, FF)
+   * - final checks (``make final-checks``)
+     - all met; top ``clk`` skew 23.6 ps at SS and 20.3 ps at FF over the
+       top's flops and the slices' registers
+
+The sign-off command's own ``clock_skew_ns`` figure for the top, which is
+measured its own way and judged by no limit, reads 38.5 ps (65.8 ps in the
+release-bar run of 118b011, 50.0 ps in release 1.0.1's). The repeater move
+report (``make repeater-moves-top``) and the bus plan report's naming of the
+arbiters' grant multiplexers came in later commits (d48077c, 9d17ae9), which
+leave the layout as it is; they ran on the working build, not in this run.

@@ -272,6 +272,16 @@ is an estimate.
      - 3,670 and 6,422
      - c55025f (record a77765a), RTL frozen at 615c0ba
      - lightship_axi_clock_1
+   * - both levels, release 1.1: clean build of a77765a with the release bars
+     - whole sign-off, SIGNOFF PASS at both levels; final DEFs those of the working build
+     - 75.7 slice, 66.7 top, 63.6 flat
+     - 0
+     - 1.5 slice, 8.7 top, 2.4 flat
+     - not read
+     - 0
+     - 3,670 and 6,422
+     - a77765a, RTL frozen at 615c0ba
+     - lightship_axi_clock_1
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.

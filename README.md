@@ -12,78 +12,74 @@ of the configuration ring and scan chains.
 
 ![routed top](runs/lightship_axi_routed.png)
 
-Release 1.0.1 is commit 0a954ce, signed off at both levels with the release
-bars (*Release 1.0.1*, `runs/release_1_0_1.rst`). Since then the top's buses
-run on planned repeaters (*lightship-axi floorplan*, Spine buses; commit
-002118e, *Top: planned bus repeaters*, `runs/lightship_axi_repeaters_1.rst`),
-and its clock tree was corrected by cause (commit c55025f, *Top: clock skew
-by cause*, `runs/lightship_axi_clock_1.rst`): the trunk's rule of double
-width, which the layers' width tables cannot hold, is now one of double
-spacing, and the tree is built from nine buffer sizes. The top's routed
-cells fell from 51,794 to 33,163, its timing and electrical repair from
-22,961 cells to 3,882 with the planned ones, its cell area from 7,889 to
-6,422 um2 and its own power from 12.32 to 11.57 mW; its `clk` skew over its
-flops and the slices' registers is 23.6 ps at SS and 20.3 ps at FF, and
-setup reads +66.7 ps at the top and +63.6 ps in flat timing. These figures
-come from the working build of c55025f; the run with the release bars from a
-clean checkout has not been made on this layout, so it is not released as
-1.1 yet. The RTL is frozen at commit 615c0ba and the slice's layout is that
-of release 1.0.
+Release 1.1 is commit a77765a, signed off at both levels with the release
+bars from a clean checkout beside the locked limits (*Top: clock skew by
+cause*, `runs/lightship_axi_clock_1.rst`). Release 1.0.1 (commit 0a954ce,
+*Release 1.0.1*, `runs/release_1_0_1.rst`) is the one before it. Since 1.0.1
+the top's buses run on planned repeaters (*lightship-axi floorplan*, Spine
+buses; commit 002118e, *Top: planned bus repeaters*,
+`runs/lightship_axi_repeaters_1.rst`), and its clock tree was corrected by
+cause (commit c55025f): the trunk's rule of double width, which the layers'
+width tables cannot hold, is now one of double spacing, and the tree is
+built from nine buffer sizes. The top's routed cells fell from 51,794 to
+33,163, its timing and electrical repair from 22,961 cells to 3,882 with the
+planned ones, its cell area from 7,889 to 6,422 um2 and its own power from
+12.32 to 11.57 mW; its `clk` skew over its flops and the slices' registers is
+23.6 ps at SS and 20.3 ps at FF, and setup reads +66.7 ps at the top and
++63.6 ps in flat timing. The RTL is frozen at commit 615c0ba and the slice's
+layout is that of release 1.0. Later commits add a report on the planned
+repeaters' moves and name the bus of 35 more nets in the plan's report; the
+layout stays that of release 1.1.
 
 ## Targets and measured results
 
 Figures name the commit of the design they were measured on and the run
-record in `runs/` that holds them. Rows naming c55025f or a77765a were read
-from the working build of the top with the clock of double spacing and nine
-sizes (*Top: clock skew by cause*, `runs/lightship_axi_clock_1.rst`; a77765a
-is c55025f with the record renewed). Rows naming 118b011 were measured on the
-planned-repeater top of 002118e in a clean checkout of 118b011 beside the
-locked limits, built from nothing by `make signoff` with the release bars
-(*Top: planned bus repeaters*, `runs/lightship_axi_repeaters_1.rst`), and
-are not yet measured on c55025f's layout.
-Release 1.0.1's figures are in *Release 1.0.1*. "Bench" figures come from
+record in `runs/` that holds them. Rows naming a77765a come from release
+1.1's run: a clean checkout of a77765a beside the locked limits, built from
+nothing by `make signoff` with the release bars (*Top: clock skew by cause*,
+`runs/lightship_axi_clock_1.rst`). Rows naming c55025f were read from the
+working build of that commit, whose final DEFs the release run reproduced
+(a77765a is c55025f with the record renewed). Release 1.0.1's figures are in
+*Release 1.0.1*. "Bench" figures come from
 the sign-off command's bench check; the RTL and the bench are those of
 release 1.0.1.
 
 | Target | Specification | Measured | Commit, run | State |
 | --- | --- | --- | --- | --- |
-| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | 118b011, lightship_axi_repeaters_1 (bench `workload`) | met |
-| Write throughput, master port | 17.6 GB/s | 17.602 GB/s | 118b011, lightship_axi_repeaters_1 (bench `workload`) | met |
-| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | 118b011, lightship_axi_repeaters_1 (bench `latency`) | met |
-| R latency, no contention | at most 9 cycles | 9 | 118b011, lightship_axi_repeaters_1 (bench `latency`) | met |
-| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`) | 118b011, lightship_axi_repeaters_1 | met |
-| Slice timing, all modes and corners | 0 ps or more | setup +75.7 ps, hold +1.5 ps (mbist, FF) | 118b011, lightship_axi_repeaters_1 | met |
-| Top timing, all modes and corners | 0 ps or more | setup +66.7 ps (SS), hold +8.7 ps (FF) (sign-off `slack`) | a77765a, lightship_axi_clock_1 | met |
+| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | a77765a, lightship_axi_clock_1 (bench `workload`) | met |
+| Write throughput, master port | 17.6 GB/s | 17.602 GB/s | a77765a, lightship_axi_clock_1 (bench `workload`) | met |
+| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | a77765a, lightship_axi_clock_1 (bench `latency`) | met |
+| R latency, no contention | at most 9 cycles | 9 | a77765a, lightship_axi_clock_1 (bench `latency`) | met |
+| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`) | a77765a, lightship_axi_clock_1 | met |
+| Slice timing, all modes and corners | 0 ps or more | setup +75.7 ps, hold +1.5 ps (mbist, FF) | a77765a, lightship_axi_clock_1 | met |
+| Top timing, all modes and corners | 0 ps or more | setup +66.7 ps (SS), hold +8.7 ps (FF); slack 63 of 63 | a77765a, lightship_axi_clock_1 | met |
 | Top setup against release 1.0.1 | no more than 5 ps below +43.1 ps (top) and +40.1 ps (flat) | +66.7 ps top, +63.6 ps flat | a77765a, lightship_axi_clock_1 | met |
-| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +63.6 ps (func, SS), hold +2.4 ps (mbist, FF) | c55025f, lightship_axi_clock_1 | met |
-| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 86.2 ps, input hold 26.1 ps, output setup 25.9 ps, output hold 19.2 ps | c55025f, lightship_axi_clock_1 (final checks) | met |
-| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (release 1.1) | 23.6 ps at SS, 20.3 ps at FF | c55025f, lightship_axi_clock_1 (final checks) | met |
-| Slice clock skew | at most 15 ps | 11.2 ps at SS, 8.8 ps at FF | 118b011, lightship_axi_repeaters_1 (final checks) | met |
-| Slice static IR drop | 1% of the 3% | 0.49% | 118b011, lightship_axi_repeaters_1 | met |
-| Top static IR drop | 2% of the 3% | VDD 1.48% | 118b011, lightship_axi_repeaters_1 | met |
-| Macro paths, setup slack with collars | at least 45 ps | 492.1 ps worst | 118b011, lightship_axi_repeaters_1 (final checks) | met |
-| SLVT share | at most 28% of cells | slice 0.1%, top 0.7% | c55025f, lightship_axi_clock_1 (final checks) | met |
-| Channels between slices | at most 12 um | 4.536 um | 118b011, lightship_axi_repeaters_1 (final checks) | met |
-| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | 118b011, lightship_axi_repeaters_1 | met |
-| Slice start utilization | 54% | 54.4% at the floorplan, 68.1% routed | 118b011, lightship_axi_repeaters_1 (final checks) | met |
-| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,931 to 1,932 (2.9% apart); all shift (`make scan-shift`) | 118b011, lightship_axi_repeaters_1 | met |
-| Slice cells | about 25,000 | 16,323 synthesized, 22,091 placed | 118b011, lightship_axi_repeaters_1 | below the estimate |
+| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +63.6 ps (func, SS), hold +2.4 ps (mbist, FF) | a77765a, lightship_axi_clock_1 | met |
+| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 86.2 ps, input hold 26.1 ps, output setup 25.9 ps, output hold 19.2 ps | a77765a, lightship_axi_clock_1 (final checks) | met |
+| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (release 1.1) | 23.6 ps at SS, 20.3 ps at FF | a77765a, lightship_axi_clock_1 (final checks) | met |
+| Slice clock skew | at most 15 ps | 11.2 ps at SS, 8.8 ps at FF | a77765a, lightship_axi_clock_1 (final checks) | met |
+| Slice static IR drop | 1% of the 3% | 0.49% | a77765a, lightship_axi_clock_1 | met |
+| Top static IR drop | 2% of the 3% | VDD 1.48% | a77765a, lightship_axi_clock_1 | met |
+| Macro paths, setup slack with collars | at least 45 ps | 492.1 ps worst | a77765a, lightship_axi_clock_1 (final checks) | met |
+| SLVT share | at most 28% of cells | slice 0.1%, top 0.7% | a77765a, lightship_axi_clock_1 (final checks) | met |
+| Channels between slices | at most 12 um | 4.536 um | a77765a, lightship_axi_clock_1 (final checks) | met |
+| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | a77765a, lightship_axi_clock_1 | met |
+| Slice start utilization | 54% | 54.4% at the floorplan, 68.1% routed | a77765a, lightship_axi_clock_1 (final checks) | met |
+| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,931 to 1,932 (2.9% apart); all shift (`make scan-shift`) | a77765a, lightship_axi_clock_1 | met |
+| Slice cells | about 25,000 | 16,323 synthesized, 22,091 placed | a77765a, lightship_axi_clock_1 | below the estimate |
 | Top cells | about 16,000 | 21,594 synthesized; routed 33,163: 21,581 logic, 2,898 planned repeaters, 984 timing and electrical repair, 4,059 port buffers, 2,287 hold, 1,353 clock tree (release 1.0.1: 51,794) | c55025f, lightship_axi_clock_1 | above the estimate |
 | Top bus repeaters and repair | at most the plan's total plus 10% (4,359) | 3,882 (2,898 planned, 984 stock) against a plan of 3,963 | c55025f, lightship_axi_clock_1 | met |
 | Top cell area | below release 1.0.1's 7,889 um2 | 6,422 um2 | a77765a, lightship_axi_clock_1 (sign-off `placement`) | met |
 | Top's own power, workload run | below release 1.0.1's 12.32 mW | 11.57 mW (block 329.88 mW with the slices) | a77765a, lightship_axi_clock_1 (sign-off `power`) | met |
-| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 30 of 30 (1 more equivalent), 20 of 20 (2 more equivalent) | 118b011, lightship_axi_repeaters_1 | met |
-| Mutants, top | the same bars | 30 of 30, 20 of 20 (2 more equivalent) | 118b011, lightship_axi_repeaters_1 | met |
-| Line and branch coverage | the sign-off command's bar: 90% | top 99.81% and 99.54%, slice 99.73% and 99.70% | 118b011, lightship_axi_repeaters_1 | met |
+| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 30 of 30 (1 more equivalent), 20 of 20 (2 more equivalent) | a77765a, lightship_axi_clock_1 | met |
+| Mutants, top | the same bars | 30 of 30, 20 of 20 (2 more equivalent) | a77765a, lightship_axi_clock_1 | met |
+| Line and branch coverage | the sign-off command's bar: 90% | top 99.81% and 99.54%, slice 99.73% and 99.70% | a77765a, lightship_axi_clock_1 | met |
 | Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 14.4 ps (inputs, FF), slice 4.5 ps (mbist FF) | c55025f, lightship_axi_clock_1 (`make handoff`) | met |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars | 118b011, lightship_axi_repeaters_1 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars | 118b011, lightship_axi_repeaters_1 | met |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars | a77765a, lightship_axi_clock_1 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars | a77765a, lightship_axi_clock_1 | met |
 
 ## Open items
 
-- Release 1.1 needs the run with the release bars from a clean checkout on
-  the layout of c55025f; until it passes, release 1.0.1 stays the signed
-  release.
 - The trunk's rule is double spacing at the least width: M6 and M7 allow no
   0.064 um wire (their width tables list 0.032, 0.16, 0.288, 0.416 and
   0.544 um), so double width cannot be held, and a rule of 0.16 um routed
@@ -94,7 +90,11 @@ release 1.0.1.
   power pair and jogs (59 pieces); it adds latency, shared by every tap.
 - From tree to routing every clock group now comes 6 to 16 ps earlier, the
   trunk's cells running 1 to 3 ps a stage faster on routed wires; the spread
-  it leaves is within 25 ps and is not corrected further.
+  it leaves is within 25 ps and is not corrected further. The `clk` skew of
+  23.6 ps at SS leaves 1.4 ps to the 25 ps target; any change to the top's
+  placement or tree re-rolls it. The sign-off command's own `clock_skew_ns`
+  figure, measured its own way and judged by no limit, reads 38.5 ps (65.8
+  ps on the layout of 002118e).
 - Hold is thin in flat timing: +2.4 ps (mbist, FF); the slice's own sign-off
   reads +1.5 ps (mbist, FF). The top's sign-off reads +8.7 ps.
 - The bus plan's stage spacing counts neither the height between a launch
