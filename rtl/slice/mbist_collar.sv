@@ -68,13 +68,14 @@ module mbist_collar (
   assign macro_wdata = mbist_en ? {32{bist_odd, bist_even}} : func_wdata;
 
   sram_2p_64x64 u_sram (
-    .clk   (clk),
-    .wen   (macro_wen),
-    .waddr (macro_waddr),
-    .wdata (macro_wdata),
-    .ren   (macro_ren),
-    .raddr (macro_raddr),
-    .rdata (macro_rdata)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .wen       (macro_wen),
+    .waddr     (macro_waddr),
+    .wdata     (macro_wdata),
+    .ren       (macro_ren),
+    .raddr     (macro_raddr),
+    .rdata     (macro_rdata)
   );
 
   assign func_rdata = macro_rdata;
