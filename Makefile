@@ -143,10 +143,13 @@ $(SLICE)/7_global_route.odb: $(SLICE)/6_clock.odb $(call content,flow/port_slice
 $(SLICE)/8_route.odb: $(SLICE)/7_global_route.odb $(call content,flow/port_slice/route.tcl) $(call content,$(ROUTED_REPAIR_HOOK))
 	$(SLICE_ENV) $(PNR) flow/port_slice/route.tcl > $(SLICE)/8_route.log 2>&1 || { tail -20 $(SLICE)/8_route.log; exit 1; }
 
-$(SLICE)/8_shift.odb: $(SLICE)/8_route.odb $(call content,flow/port_slice/shift_hold.tcl) $(call content,$(ROUTED_REPAIR_HOOK))
-	$(SLICE_ENV) $(PNR) flow/port_slice/shift_hold.tcl > $(SLICE)/8_shift.log 2>&1 || { tail -20 $(SLICE)/8_shift.log; exit 1; }
+$(SLICE)/8_shift.odb: $(SLICE)/8_route.odb $(call content,flow/port_slice/mode_hold.tcl) $(call content,$(ROUTED_REPAIR_HOOK))
+	$(SLICE_ENV) HOLD_MODE=shift $(PNR) flow/port_slice/mode_hold.tcl > $(SLICE)/8_shift.log 2>&1 || { tail -20 $(SLICE)/8_shift.log; exit 1; }
 
-$(SLICE)/9_final.odb: $(SLICE)/8_shift.odb $(call content,flow/port_slice/final.tcl)
+$(SLICE)/8_mbist.odb: $(SLICE)/8_shift.odb $(call content,flow/port_slice/mode_hold.tcl) $(call content,$(ROUTED_REPAIR_HOOK))
+	$(SLICE_ENV) HOLD_MODE=mbist $(PNR) flow/port_slice/mode_hold.tcl > $(SLICE)/8_mbist.log 2>&1 || { tail -20 $(SLICE)/8_mbist.log; exit 1; }
+
+$(SLICE)/9_final.odb: $(SLICE)/8_mbist.odb $(call content,flow/port_slice/final.tcl)
 	$(SLICE_ENV) $(PNR) flow/port_slice/final.tcl > $(SLICE)/9_final.log 2>&1 || { tail -20 $(SLICE)/9_final.log; exit 1; }
 
 # GDS

@@ -10,19 +10,18 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # REGISTER FILE CLOCKS
-# The tree builder would put the register files on a macro tree of their own,
-# clocked well before the flops. Their clock pins leave the net for the build
-# and join the register tree after it.
-set macro_clocks {}
-foreach inst [macro_instances] {
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    if {![get_property $pin is_clock]} continue
-    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
-    lappend macro_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
-  }
+# Each register file port is clocked through a gate of its own beside the
+# macro. The tree builder would put those gates' macros on a macro tree of
+# their own, clocked well before the flops, so the gates leave the net for the
+# build and join the register tree after it.
+set gate_clocks {}
+foreach entry [macro_clock_gates] {
+  lassign $entry macro iterm gate
+  set clock_pin [$gate findITerm CLK]
+  lappend gate_clocks [list $macro $clock_pin [$clock_pin getNet]]
+  $clock_pin disconnect
 }
-puts "clock: [llength $macro_clocks] register file clock pins held out of the tree"
+puts "clock: [llength $gate_clocks] register file clock gates held out of the tree"
 
 # TREE
 # The skew bound keeps the port registers near the mean arrival, which the port
@@ -32,11 +31,11 @@ source $::env(TOOL_HOOKS)/clock_tree.tcl
 source flow/lib/lockup_clock.tcl
 join_lockup_clocks $scan_lockup_cell
 
-# Each register file gets a buffer of its own beside the nearest leaf buffer
-# that drives clock gates, of the same size and on the same net. Its clock
-# then arrives with the gates', about 30 ps before the flops, which pays the
-# macro inputs' 50 ps of hold from the write side's setup slack instead of
-# hold buffers on every input. The pins' load would slow a shared leaf.
+# Each register file's two gates get a buffer of their own beside the nearest
+# leaf buffer that drives clock gates, of the same size and on the same net.
+# The gates then switch with the slice's other gates, and the macro pins
+# behind them come out level with the flops, which sit a gate's delay further
+# down the tree. A shared leaf would be slowed by the gates' load.
 proc gate_leaf_nets {net} {
   set leaves {}
   set drives_gate 0
@@ -58,11 +57,10 @@ proc box_center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set macro_buffers [dict create]
-foreach pair $macro_clocks {
-  lassign $pair iterm net
-  set macro [$iterm getInst]
+foreach entry $gate_clocks {
+  lassign $entry macro clock_pin net
   if {![dict exists $macro_buffers [$macro getName]]} {
-    lassign [box_center [$iterm getBBox]] x y
+    lassign [box_center [[$clock_pin getInst] getBBox]] x y
     set best ""
     set best_distance 1e12
     foreach leaf [gate_leaf_nets $net] {
@@ -87,9 +85,30 @@ foreach pair $macro_clocks {
     $buffer setLocation {*}[$best getLocation]
     $buffer setPlacementStatus PLACED
     dict set macro_buffers [$macro getName] $output
-    puts "clock: [$macro getName] on $name beside [$best getName] ([[$best getMaster] getName])"
+    puts "clock: [$macro getName] gates on $name beside [$best getName] ([[$best getMaster] getName])"
   }
-  $iterm connect [dict get $macro_buffers [$macro getName]]
+  $clock_pin connect [dict get $macro_buffers [$macro getName]]
+}
+
+# A gate alone would drive its macro pin's 25 fF with an edge of about 300 ps
+# and come out 90 ps after the flops, so each gate drives its pin through a
+# buffer of its own beside it.
+set index 0
+foreach entry [macro_clock_gates] {
+  lassign $entry macro iterm gate
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_gate_$index]
+  set output [odb::dbNet_create $block clknet_gate_$index]
+  $output setSigType CLOCK
+  set gated [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $output
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} { $pin connect $gated }
+    if {[$pin isOutputSignal]} { $pin connect $output }
+  }
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  incr index
 }
 global_connect
 set_propagated_clock [all_clocks]

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_in 8_shift
+set stage_in 8_mbist
 source flow/lib/session.tcl
 source flow/lib/reports.tcl
 set_propagated_clock [all_clocks]

@@ -21,6 +21,7 @@ set spine_height 70.0
 set edge_row 3.0
 set core_margin 0.54
 set macro_halo {1.08 0.54}
+set clock_gate_clearance 1.62
 set tap_distance 25
 set signal_layers M2-M6
 set clock_layers M4-M6
@@ -32,6 +33,7 @@ set case_ports {test_mode mbist_en}
 
 # CLOCK TREE
 set clock_max_skew 15
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
