@@ -34,6 +34,8 @@ ci:
 	$(MAKE) pin-order-bad
 	$(MAKE) check-handoff-sdc-bad
 	$(MAKE) repeater-moves-bad
+	$(MAKE) final-checks-bad
+	$(MAKE) register-file-power-bad
 
 # SIGNOFF_ARGS passes options such as --record to the whole runs.
 signoff-slice:
@@ -50,6 +52,6 @@ handoff: gds-slice abstract-slice scan-chains-slice gds-top scan-chains-top hand
 
 signoff: handoff
 	status=0; \
-	for target in signoff-slice signoff-top scan-shift bist-gate bist-gate-bad xcheck flat-timing-top final-checks repeater-moves-top; do \
+	for target in signoff-slice signoff-top scan-shift bist-gate bist-gate-bad xcheck flat-timing-top final-checks repeater-moves-top register-file-power; do \
 	  $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status

@@ -86,6 +86,8 @@ final-checks-bad: scripts/final_checks.py
 	  "1 utilization $(BAD)/dense_slice.def --start $(BAD)/dense_slice.def" \
 	  "1 clocks --slice $(BAD)/skewed_clocks_SS.txt" \
 	  "1 macro-paths $(BAD)/short_macro_slack.txt" \
+	  "1 macro-paths $(BAD)/short_gate_enable_slack.txt" \
+	  "1 macro-paths $(BAD)/slow_macro_clock.txt" \
 	  "2 macro-paths $(BAD)/cut_short_macro_report.txt" \
 	  "1 budgets --modes func --top $(BAD)/late_input_func_SS.txt $(BAD)/late_input_func_FF.txt --slice-clocks $(BAD)/slice_clocks_SS.txt $(BAD)/slice_clocks_FF.txt" \
 	  "1 clock-slew $(BAD)/clock_slew_limit.sdc"; do \
@@ -130,3 +132,26 @@ $(CHECKS_OUT)/lightship_axi_bus_%.txt: $(TOP)/9_final.odb $(call content,flow/ch
 	$(TOP_ENV) MODE=func CHECK_CORNER=$* THREADS=$(THREADS) CHECK_REPORT=$@.part $(PNR) flow/checks/bus_nets.tcl \
 	  > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 	mv $@.part $@
+
+# REGISTER FILE POWER
+# The slice's power by class from the sign-off runs of both levels, with the
+# register files by part and their enables' duty in the workload; reported,
+# not judged. Each macro carries the specification's 2.5 mW on top of its
+# Liberty power. The bad input lacks one enable's activity and must stop the
+# report (exit 1) for that reason.
+.PHONY: register-file-power register-file-power-bad
+REGISTER_FILE_POWER := python3 scripts/register_file_power.py \
+  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib --allowance-mw 2.5
+register-file-power:
+	mkdir -p $(CHECKS_OUT)
+	$(REGISTER_FILE_POWER) "this build=$(SIGNOFF_OUT)/port_slice,$(SIGNOFF_OUT)/lightship_axi" \
+	  > $(CHECKS_OUT)/register_file_power.txt
+	cat $(CHECKS_OUT)/register_file_power.txt
+
+register-file-power-bad: scripts/register_file_power.py
+	mkdir -p $(CHECKS_OUT)
+	$(REGISTER_FILE_POWER) "bad=tests/cases/register_file_power/no_activity" > $(CHECKS_OUT)/register_file_power_bad.txt 2>&1; code=$$?; \
+	cat $(CHECKS_OUT)/register_file_power_bad.txt; \
+	if [ $$code -eq 1 ] && grep -q "no activity for u_collar0.u_sram.u_macro.wen_in" $(CHECKS_OUT)/register_file_power_bad.txt; then \
+	  echo "rejected as expected: no_activity"; \
+	else echo "NOT rejected for the missing enable (exit $$code): no_activity"; exit 1; fi

@@ -353,6 +353,18 @@ def check_clocks(args):
 
 
 # REGISTER FILE PATHS
+# Data pins of each register file, and the enables of the gates on its clock
+# pins, named macro/clock_pin:gate_enable.
+LABELS = {"in": "into", "out": "out of", "gate": "clock gate enables"}
+
+
+def check_macro_clock_slew(table, mode, corner, slews, limit):
+    for macro in sorted(slews):
+        slew, pin = max(slews[macro])
+        table.judge(f"{mode} {corner} {macro} clock pin slew", f"{slew:.1f} ps ({pin.rsplit('/', 1)[1]})",
+                    f"at most {limit:g} ps", slew <= limit)
+
+
 def check_macro_paths(args):
     table = Table("register file path slack")
     for path in args.reports:
@@ -361,8 +373,14 @@ def check_macro_paths(args):
         table.notes.append(f"{mode} {corner}: {header['database'][0]} ({header['database'][1]})")
         worst = {}
         tied = {}
+        slews = {}
         for _, direction, pin, slack in lines:
-            macro = pin.rsplit("/", 1)[0]
+            macro = pin.split(":")[0].rsplit("/", 1)[0]
+            if direction == "clock":
+                slews.setdefault(macro, []).append((number(slack, path), pin))
+                continue
+            if direction not in LABELS:
+                raise Unreadable(f"{path}: unknown pin kind {direction}")
             key = (macro, direction)
             worst.setdefault(key, [])
             if slack == "tied" and direction == "in":
@@ -374,12 +392,19 @@ def check_macro_paths(args):
         if not worst:
             table.row(f"{mode} register file pins", "none found", "four register files", "UNREAD")
         for (macro, direction), slacks in sorted(worst.items()):
-            label = f"{mode} {corner} {macro} {'into' if direction == 'in' else 'out of'}"
+            label = f"{mode} {corner} {macro} {LABELS[direction]}"
             if not slacks:
                 table.judge(label, "no timed pin", f"at least {args.margin:g} ps", False)
                 continue
             slack, pin = min(slacks)
-            table.judge(label, f"{slack:.1f} ps ({pin.rsplit('/', 1)[1]})", f"at least {args.margin:g} ps", slack >= args.margin)
+            table.judge(label, f"{slack:.1f} ps ({pin.split(':')[0].rsplit('/', 1)[1]})", f"at least {args.margin:g} ps",
+                        slack >= args.margin)
+        for macro in sorted({macro for macro, _ in worst}):
+            if (macro, "gate") not in worst:
+                table.judge(f"{mode} {corner} {macro} clock gate enables", "none found", "a gate on each clock pin", False)
+            if macro not in slews:
+                table.judge(f"{mode} {corner} {macro} clock pin slew", "none found", "each clock pin", False)
+        check_macro_clock_slew(table, mode, corner, slews, args.clock_slew)
         for macro, count in sorted(tied.items()):
             table.row(f"{mode} {macro} tied inputs", str(count), "not timed", "reported")
     return table
@@ -613,6 +638,8 @@ def main():
     macro = commands.add_parser("macro-paths", help="setup slack into and out of the register files")
     macro.add_argument("reports", nargs="+")
     macro.add_argument("--margin", type=float, default=45.0)
+    # The register file's Liberty gives its clock pins' tables up to 227 ps.
+    macro.add_argument("--clock-slew", type=float, default=227.0)
     macro.set_defaults(run=check_macro_paths)
 
     budgets = commands.add_parser("budgets", help="the top's timing at each slice copy against the slice's budgets")
