@@ -179,6 +179,33 @@ set tree_args [list -root_buf $trunk_cell -buf_list $clock_cells]
 source $::env(TOOL_HOOKS)/clock_tree.tcl
 source flow/lib/lockup_clock.tcl
 join_lockup_clocks $scan_lockup_cell
+
+# TAP DELAYS
+# After routing, the registers of the western columns come out 15 to 20 ps
+# ahead of column 3's and the east end's, whose trees are the largest, though
+# the builder left every tap's mean within 2 ps. A buffer behind each tap
+# named in clock_tap_delays moves its whole tree, slices included, about one
+# buffer's delay later.
+foreach tap $clock_tap_delays {
+  set tap_cell [$block findInst ${scan_main_clock}_tap_$tap]
+  set tap_net [[$tap_cell findITerm Y] getNet]
+  set delay [odb::dbInst_create $block [$db findMaster $trunk_cell] ${scan_main_clock}_tap_${tap}_delay]
+  set delay_net [odb::dbNet_create $block ${scan_main_clock}_tap_${tap}_delay_out]
+  $delay_net setSigType CLOCK
+  foreach iterm [$tap_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $delay_net
+  }
+  [$delay findITerm A] connect $tap_net
+  [$delay findITerm Y] connect $delay_net
+  lassign [$tap_cell getLocation] x y
+  $delay setLocation $x [expr {$y - round(0.54 * $dbu)}]
+  $delay setPlacementStatus PLACED
+  set_dont_touch [get_cells [$delay getName]]
+  puts "clock: ${scan_main_clock} tap $tap delayed by [$delay getName]"
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

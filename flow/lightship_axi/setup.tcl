@@ -81,6 +81,7 @@ set clock_cells {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_AS
 set clock_max_skew 30
 # The builder gets 15 ps less, as routing moved the gated branches by up to 13 ps.
 set tree_skew 15
+set clock_tap_delays {0 1}
 set clock_max_slew 50
 
 # FILL
