@@ -39,7 +39,7 @@ set setup_margin 10
 # mean flop, and the master port's paths into the W skid's clock gates end at
 # the gates' own clock pins, well ahead of it: with the tree of nine sizes they
 # came out at +33 ps routed, against +41 ps before, with the 10 ps margin.
-set clock_setup_margin 45
+set clock_setup_margin 70
 set hold_margin 5
 set port_buffer BUFx2_ASAP7_75t_L
 set case_ports {test_mode scan_en mbist_en}
