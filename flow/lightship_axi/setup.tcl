@@ -39,6 +39,8 @@ set setup_margin 10
 # mean flop, and the master port's paths into the W skid's clock gates end at
 # the gates' own clock pins, well ahead of it: with the tree of nine sizes they
 # came out at +33 ps routed, against +41 ps before, with the 10 ps margin.
+# The delayed western taps take another 16 ps from them, and with a 45 ps
+# target they ended at +44 ps.
 set clock_setup_margin 70
 set hold_margin 5
 set port_buffer BUFx2_ASAP7_75t_L
@@ -81,7 +83,7 @@ set clock_cells {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_AS
 set clock_max_skew 30
 # The builder gets 15 ps less, as routing moved the gated branches by up to 13 ps.
 set tree_skew 15
-set clock_tap_delays {0 1}
+set clock_tap_delays {0 1}   ;# taps whose trees come out early after routing
 set clock_max_slew 50
 
 # FILL
