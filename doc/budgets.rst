@@ -119,6 +119,18 @@ they are 86.2 ps input setup (``r_in_data[14]`` of ``u_slice3``), 26.1 ps
 input hold, 25.9 ps output setup (``s_axi_rdata[118]`` of ``u_slice1``) and
 19.2 ps output hold; the slice's side is unchanged.
 
+Release 1.2 (commit 295b20d, *Release 1.2: gated register file clocks*)
+relaid the slice with its register file clocks gated and delayed the top's
+western clock taps. The top's worst margins are then 58.2 ps input setup
+(``r_in_data[58]`` of ``u_slice7``), 26.0 ps input hold (``w_release`` of
+``u_slice3``), 32.2 ps output setup (``s_axi_rdata[26]`` of ``u_slice1``) and
+15.2 ps output hold (``ar_req_qos[3]`` of ``u_slice2``). The slice's own
+margins, setup / hold in ps, are 74.1 / 8.6 (``s_axi_*`` in), 125.9 / 10.2
+(``s_axi_*`` out), 188.8 / 9.3 (requests), 71.5 / 1.4 (``w_out_*``), 115.7 /
+24.9 (spine inputs), 267.0 / 18.8 (``scan_in*``), 208.0 / 9.6
+(``scan_out*``), 2634.2 / 7.5 (ring in) and 2801.4 / 6.1 (ring out). The
+``w_out_*`` hold margin fell from 8.7 to 1.4 ps.
+
 The top's margins come from ``make final-checks`` (the worst over the eight
 copies, R0 and MX, at SS for setup and FF for hold). The slice's come from
 ``make slice-port-margins``, which times the slice's final layout with its

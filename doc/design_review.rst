@@ -355,3 +355,73 @@ routing (DR-18).
 The review also found four slips of arithmetic or wording in the plan (the
 delay at 214 um, the reach of ``BUFx2``, two figures for the station gate,
 the trunk on a power pair), which are corrected or taken up there.
+
+Register file clock gates
+-------------------------
+
+Release 1.2 gates each register file port's clock with its enable
+(*lightship-axi plan*, Register file clocks). A review that had only the
+requirements, the specification and the change worked the gate enable
+timing, BIST at speed, scan shift and capture, reset, the first access after
+a stopped clock, the tree's balance and the power figure through concrete
+cases. It found no fault in the enable timing, BIST, scan, reset or first
+access, and the findings below in the rest. The figures named are from the
+layouts of commit 295b20d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - An ICGx1 driving the macro's 25 fF clock pin takes 139 to 146 ps at
+       SS and 65 to 68 ps at FF, so the macro pins come out about 110 ps
+       (SS) and 50 ps (FF) after the flops, not level with them. Every macro
+       input then misses hold by up to 91 ps and the outputs lose about
+       140 ps of setup.
+     - medium
+     - Each gate drives its pin through a BUFx6f beside it, and the gates'
+       clock pins stay on buffers beside the leaves that drive clock gates.
+       Hold at the macro inputs is repaired in func and, in a stage of its
+       own, in mbist.
+     - ``make final-checks`` on 295b20d: register files 20.2 ps (SS) and
+       14.1 ps (FF) ahead of the slice's flops; the slice's sign-off
+       ``slack`` +5.5 ps of hold at worst (mbist, FF), against -55.4 ps
+       without the buffer; macro paths +401.4 ps at worst
+   * - DR-30
+     - The same edge is about 300 ps at the macro pin at SS, beyond the
+       227 ps to which the macro's clock tables reach, and neither Liberty's
+       limits nor the constraints check a macro input's slew.
+     - medium
+     - The buffer of DR-29. The register file path report gives each macro
+       clock pin's slew, and ``make final-checks`` holds it to 227 ps.
+     - ``make final-checks`` on 295b20d: 43.9 ps at worst; ``make
+       final-checks-bad`` (a 301.6 ps pin refused)
+   * - DR-31
+     - The plan gave the two macros of a pair as enabled apart under BIST.
+       Every collar of a slice takes the same broadcast command, so they are
+       enabled together in both modes.
+     - low
+     - The plan's reason corrected: one gate a macro port keeps each gate's
+       load to one macro pin.
+     - none, a correction of the text
+   * - DR-32
+     - The plan gave the enable paths the whole period less the gate's setup,
+       leaving out the clock uncertainty and the launch flops' later clock.
+     - low
+     - The plan's budget corrected.
+     - ``make final-checks`` on 295b20d: enables +488.2 ps at worst (func,
+       SS); ``make final-checks-bad`` (a 30.1 ps enable refused)
+   * - DR-33
+     - The power derivation left out the switching of the macro clock pins'
+       nets, 0.11 mW a slice at full rate, which now switch at the enables'
+       duty.
+     - low
+     - None: the derivation errs by 0.5% on the safe side, and the sign-off
+       power run measures it.
+     - the slice's sign-off ``power`` on 295b20d: 18.88 mW against the
+       derived 18.90 mW (``make register-file-power``)

@@ -66,10 +66,15 @@ go round a macro. Every macro sits on the placement grid (0.054 um sites,
 
 The macros' M4 pins stand on a 0.048 um pitch that the default M4 tracks miss
 by 6 nm, so the floorplan lays the M4 tracks through the pins of the placed
-macros. The clock tree is built without the register files' clock pins, and
-each register file is then hung on a buffer of its own beside a leaf that
-drives clock gates. It is so clocked about 30 ps before the flops, which meets
-the 50 ps of hold at its inputs from the write side's setup slack.
+macros. Each macro clock pin has a clock gate of its own (*lightship-axi
+plan*, Register file clocks), which the flow places after global placement
+outside the macro's halo, level with the pin, and which drives the pin through
+a BUFx6f beside it. The tree is built without those gates' clock pins, and
+each macro's two gates are then hung on a buffer of its own beside a leaf that
+drives clock gates. The macro pins so come out 20 ps (SS) and 14 ps (FF)
+before the flops' mean, against about 30 ps before the gates, and the 50 ps
+of hold at the macro inputs is repaired on the routed slice in func and in
+mbist.
 
 Each macro has a halo of 1.08 um beside its edges and 0.54 um above and below
 it, with no rows and a placement blockage over it. The rows beyond the pin
@@ -1199,3 +1204,92 @@ not corrected further. What was tried, each from the placed database:
        (228 ps of skew by its count)
      - no
 
+
+Release 1.2 moved the slice's clock. Its tree came out with 190 ps of
+insertion in the slow view against 205 ps before, so the top's tree put the
+slices' pins later, and the builder rebuffered the trunk's branches to do so.
+On that first top (no other change) the skew over flops and slices'
+registers read 33.5 ps at SS. By tap, the routed registers of the western
+columns came out 15 to 20 ps ahead of column 3's and the east end's, as they
+had on release 1.1's layout, though the builder had left every tap's mean
+within 2 ps of the others:
+
+.. list-table:: Top ``clk`` registers at SS by tap, routed (ps: least, mean, latest; slices' registers are the pin plus the slice's 205.2 ps)
+   :header-rows: 1
+
+   * - Tap
+     - Release 1.1
+     - 1.2, no tap delay
+     - 1.2, taps 0 and 1 delayed, repair to 70 ps
+   * - 0 (151 registers in 1.2)
+     - 571.6, 575.2, 579.8
+     - 592.4, 594.2, 598.4
+     - 603.2, 604.9, 609.0
+   * - 1 (599)
+     - 567.6, 576.9, 581.1
+     - 588.5, 599.9, 602.9
+     - 599.6, 610.8, 614.1
+   * - 2 (943)
+     - 575.4, 581.8, 587.6
+     - 597.2, 605.1, 610.3
+     - 590.4, 598.6, 604.3
+   * - 3 (4,732)
+     - 571.8, 584.8, 591.2
+     - 606.7, 613.7, 621.6
+     - 599.3, 606.6, 614.3
+   * - east end (5,083)
+     - 570.0, 576.5, 582.4
+     - 600.7, 608.3, 618.1
+     - 594.6, 602.8, 610.9
+   * - slices, columns 0 to 3
+     - 582.5 to 587.9
+     - 588.5, 589.7, 592.4, 608.2
+     - 599.5, 601.2, 587.4, 601.5
+
+A buffer behind the taps of columns 0 and 1 (``clock_tap_delays``) now
+moves their whole trees, slices included, about 16 ps later after the tree
+is built. The routed means of a tap still move by up to 9 ps from one
+layout to the next (tap 2 read 605.1 ps with no delay in one layout and
+596.4 ps in another), which is why column 2, left alone, is now the
+earliest. The repair after the tree aims at 70 ps, because the delayed
+western taps took 16 ps from the paths into the W skid's gates, which ended
+at +44 ps with the 45 ps target.
+
+.. list-table:: Clock trials of release 1.2, top ``clk`` skew on routed wires (SS / FF)
+   :header-rows: 1
+
+   * - Trial
+     - Skew (ps)
+     - Setup at the flow's last stage (ps)
+     - Kept
+   * - the new slice views alone
+     - 33.5 / 17.3
+     - +70.1
+     - no
+   * - trunk nets kept from the builder (``set_dont_touch``)
+     - 55.9 / 43.2
+     - +57.9
+     - no
+   * - taps 0, 1 and 2 delayed
+     - 28.0 / 26.6
+     - +35.3
+     - no
+   * - taps 0 and 1 delayed
+     - 29.5 / 19.2
+     - +44.0
+     - no
+   * - the same, builder bound 10 ps
+     - 29.5 / 19.2, the same tree
+     - +44.0
+     - no
+   * - taps 0 and 1 delayed, repair after the tree to 70 ps
+     - 27.0 / 18.4
+     - +75.4
+     - yes
+
+The skew is within the check's 30 ps and 2.0 ps over the 25 ps that release
+1.1 held at SS; at FF it is within both. What is left is the builder's
+spread within a tap (14 to 16 ps) and the layout-to-layout move of each
+tap's routed mean, which a delay fixed before routing cannot follow. A
+routed change order that measures each tap and sizes its delay was not
+tried.

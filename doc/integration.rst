@@ -49,28 +49,30 @@ interface. The hand-off SDC of each corner carries the arrival as a number.
      - FF
    * - ``port_slice``, from its own clock pin
      - ``clk``
-     - 224.6
-     - 133.2
+     - 205.2
+     - 119.0
    * - ``port_slice``, from its own clock pin
      - ``cfg_clk``
-     - 70.7
-     - 41.1
+     - 73.3
+     - 42.6
    * - ``lightship_axi``, from the top's pin to its own registers
      - ``clk``
-     - 580.3 (567.6 to 591.2)
-     - 361.1 (352.1 to 367.4)
+     - 604.5 (590.4 to 614.3)
+     - 377.5 (368.7 to 387.1)
    * - ``lightship_axi``, from the top's pin to the slices' registers
      - ``clk``
-     - 584.5
-     - 371.3
+     - 597.4
+     - 379.1
    * - ``lightship_axi``, from the top's pin to its own registers
      - ``cfg_clk``
-     - 444.5
-     - 281.5
+     - 455.6
+     - 287.8
 
-The figures are from ``make final-checks`` on the layouts of commit c55025f
-(the top with planned bus repeaters and the clock of double spacing and nine
-sizes, *Top: clock skew by cause*), with extracted wires at both levels.
+The figures are from ``make final-checks`` on the layouts of commit 295b20d
+(the slice with gated register file clocks and the top with two delayed
+taps, *Release 1.2: gated register file clocks*), with extracted wires at
+both levels. The register files are clocked by gates of their own, 20.2 ps
+(SS) and 14.1 ps (FF) ahead of the slice's mean.
 
 Resets
 ------
@@ -284,9 +286,9 @@ In the top's Liberty views the delay arcs carry no on-chip variation derate,
 so the SoC's own cell derate applies to them as to any cell, while the setup
 and hold arcs hold the derates already. Timed that way, the views agreed with
 flat timing across both levels within 2.7 ps on the arcs compared on release
-1.0.1's layouts (*Hand-off views on the release layouts*), and within 2.2 ps
-on those of commit c55025f (``make view-arcs-top``, worst at
-``s0_axi_rdata[0]``, late rise at SS). The
+1.0.1's layouts (*Hand-off views on the release layouts*), within 2.2 ps
+on those of commit c55025f, and within 1.9 ps on those of commit 295b20d
+(``make view-arcs-top``, worst at ``s0_axi_rdata[0]``, late rise at SS). The
 slice's views are written by the same script. The views are written in func
 and have no arc on ``test_mode``, ``scan_en`` and ``mbist_en``.
 
@@ -317,14 +319,19 @@ it, in the files of release 1.0, the top's output hold read -7.9 ps at FF and
 Before a file is kept it is read back in a session of its own, and its worst
 slacks over all paths, from the inputs and to the outputs, in setup and hold,
 must equal those of the mode's own constraints within 0.005 ps. On the
-layouts of commit c55025f all 18 files of both levels read the same. The
-worst port slacks are 63.4 ps setup and 14.4 ps hold at the top (inputs, at
-SS and FF) and 50.2 ps setup and 4.5 ps hold at the slice (outputs at SS and
-inputs at FF, both in mbist); on release 1.0.1's layouts the top's were
-39.4 ps and 6.4 ps, on those of commit 002118e 39.8 ps and 19.4 ps. A file that drops the credit is rejected (``make
-check-handoff-sdc-bad``). These figures come from ``make handoff-views`` on
-the layouts of commit c55025f (the slice's files are those of its unchanged
-layout); the views' arcs against flat timing come from ``make view-arcs-top``
+layouts of commit 295b20d all 18 files of both levels read the same. The
+worst port slacks are 75.9 ps setup and 12.0 ps hold at the top (inputs, at
+SS and FF, in mbist) and 70.4 ps setup and -1.6 ps hold at the slice (inputs
+at SS, and ``w_out_data[59]`` at FF, both in mbist). That output reads the
+same -1.6 ps under the mode's own constraints in the router's timer, while
+the sign-off command's timing of the same layout reads +5.5 ps of hold at
+worst over every mode and corner, and the top's budget check finds every
+copy's output hold margin at 15.2 ps or more. On release 1.1's layouts
+(c55025f) the worst port slacks were 63.4 ps and 14.4 ps at the top and
+50.2 ps and 4.5 ps at the slice. A file that drops the credit is rejected
+(``make check-handoff-sdc-bad``). These figures come from ``make
+handoff-views`` on the layouts of commit 295b20d; the views' arcs against
+flat timing come from ``make view-arcs-top``
 (*Hand-off views on the release layouts* for release 1.0.1's layouts, *Top:
 clock skew by cause* for c55025f's).
 
@@ -333,7 +340,7 @@ and the RTL, and are committed with them: *lightship-axi pin order,
 lightship_axi* and *lightship-axi pin order, port_slice* (``make
 pin-order``), *lightship-axi BIST map* (``make bist-map``) and
 *lightship-axi scan map* (``make scan-map``). The copies in the repository
-were written from the layouts of commit c55025f, whose final DEFs have the
-SHA-256 digests ``db03c4cca20b1115`` (top) and ``7e0cb6daeb249c98`` (slice). Each
+were written from the layouts of commit 295b20d, whose final DEFs have the
+SHA-256 digests ``7c47982039906854`` (top) and ``5e31ca14fab94b9f`` (slice). Each
 names the digest of every file it was read from, and must be written again
 whenever a layout changes.

@@ -241,6 +241,61 @@ core through a held word qualified by a synchronized toggle, and status
 returns the same way. These crossings are bounded by a maximum delay of one
 core period in the constraints.
 
+Register file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Each register file port has its own clock gate. The SRAM wrapper puts two
+``clock_gate`` instances in front of the macro, one on ``wclk`` enabled by the
+macro's write enable and one on ``rclk`` enabled by its read enable, so a
+slice has eight. The two macros of a FIFO are enabled together in func and
+in mbist, where every collar takes the same broadcast command, so one gate a
+FIFO port would serve as well. We keep one gate a macro port, because the
+wrapper holds one macro and each gate then drives a single macro pin.
+
+.. list-table:: What opens a register file clock gate
+   :header-rows: 1
+
+   * - Mode
+     - Enable
+     - Test enable
+   * - func
+     - the collar's function enables (``func_wen``, ``func_ren``)
+     - low
+   * - mbist
+     - the collar's registered BIST enables (``bist_wen``, ``bist_ren``)
+     - low
+   * - shift
+     - held low by the collar
+     - ``test_mode``, high
+
+The enable is the same signal that reaches the macro's ``wen_in`` or
+``ren_in``. In mbist the March test therefore runs at speed through the gate
+it uses in func. In shift and capture the gate is held open like every other
+gate, and the collar holds both macro enables low, so the macro neither
+writes nor changes its read data.
+
+A stopped clock changes no function of the macro. The register file's model
+and Liberty act only on a rising clock edge with the port enabled. Without an
+edge, as with an edge and the enable low, the stored words and the read data
+hold. The first access after a stopped clock needs nothing more, because the
+gate's latch takes the enable while the clock is low and passes the very edge
+that the port would have used. A read of the word being written in one cycle
+still gives no defined data, as before.
+
+Each gate is placed beside the clock pin that it drives, outside the macro's
+halo, and drives the pin through a BUFx6f of its own. The macro pin is 25 fF,
+and an ICGx1 alone would give it an edge of about 300 ps at SS, beyond the
+227 ps to which the macro's clock tables reach, and 145 ps of delay. The
+gates' clock pins are hung on a buffer beside a leaf of the tree that drives
+clock gates, so the gates switch with the slice's other gates and the macro
+pins, a gate and a buffer further down, come out a little ahead of the flops.
+Their lead is no longer enough for the 50 ps of hold at the macro inputs, so
+those get hold buffers in func and, in a repair of their own, in mbist.
+
+The enable paths start at flops in the collars and the FIFOs. They are timed
+at the gate's clock pin, about 45 ps ahead of the macro pin, less the clock
+uncertainty and the gate's setup, and keep several hundred picoseconds.
+
 Resets
 ~~~~~~
 
@@ -270,9 +325,50 @@ straps over the macros' M4 supply pins and power pins on M6. The top has M7,
 M8 and M9 straps, M7 dropping onto the slices' M6, and its own cell regions
 get rails and M5 and M6 straps like a slice. The static IR-drop budget of 3%
 is split as 1% inside the slice and 2% at the top, because the drops of the
-two levels add. Each macro counts as 2.5 mW. At the top, each hardened slice
-copy is loaded with the power of the slice's own sign-off run, so the top's
-grid carries the current of all 32 macros and all slice cells.
+two levels add. Each macro counts as 2.5 mW on top of its Liberty power. At
+the top, each hardened slice copy is loaded with the power of the slice's own
+sign-off run, so the top's grid carries the current of all 32 macros and all
+slice cells.
+
+The register files' clock pins were most of a slice's power while they ran
+every cycle. The macro's Liberty charges 1.345 pJ on each edge of ``rclk`` and
+``wclk``, which is 2.96 mW a pin at 1.1 GHz, whether or not the port is
+enabled. Release 1.1's sign-off power run of the slice (workload run, 39.79 mW)
+splits as below, by ``scripts/register_file_power.py``.
+
+.. list-table:: Slice power in the workload run, release 1.1 (mW)
+   :header-rows: 1
+
+   * - Class
+     - Power
+   * - Register files, clock pins (8 pins)
+     - 23.67
+   * - Register files, other pins
+     - 0.02
+   * - Register files, leakage
+     - 0.52
+   * - Register files, allowance (4 x 2.5 mW)
+     - 10.00
+   * - Other clock gates (149)
+     - 0.07
+   * - Clock tree
+     - 2.20
+   * - Logic
+     - 3.32
+   * - Slice
+     - 39.79
+
+In that run the write FIFO's macros are written and read in 11.57% of the
+cycles and the read FIFO's in 11.89%, about an eighth each, because each port
+carries an eighth of the master port's beats. With each port's clock gated by
+its enable the clock pins take 2.96 mW times the enable's duty, 2.78 mW for
+the four macros, and the eight gates add about 0.004 mW at the mean power of
+the slice's other gates. The slice is then expected at 18.90 mW, and the block
+at 329.88 - 8 x (39.79 - 18.90) = 162.7 mW, 51% below release 1.1. The
+allowance of 2.5 mW a macro stays, so 10 mW of each slice's figure does not
+move with gating. The derivation leaves out the wires to the macro clock
+pins, about 0.1 mW a slice at full rate, which now switch at the enables'
+duty too.
 
 Test
 ----
@@ -326,7 +422,8 @@ modes were made on this RTL. From there on, an RTL change needs a reason from
 a sign-off report, a review finding or a failing test, named in its commit
 and in a run record.
 
-Two changes have been made since, and the RTL is now frozen at commit 615c0ba.
+Three changes have been made since, and the RTL is now frozen at commit
+b2551fd.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +450,13 @@ Two changes have been made since, and the RTL is now frozen at commit 615c0ba.
        never flagged the burst, where *lightship-axi interface* flags every
        burst whose stall cycles exceed the limit. The burst's flagged bit
        still keeps it to one flag.
+   * - Each register file port's clock is gated by that port's enable in the
+       SRAM wrapper (commit b2551fd, *lightship-axi design review*, release
+       1.2 findings).
+     - Release 1.1's sign-off power run of the slice (*Top: clock skew by
+       cause*) gave 39.79 mW a slice, of which 23.67 mW were the register
+       files' eight clock pins, charged on every edge while the ports were
+       enabled in about 12% of the cycles (see Power).
 
 The register adds a cycle to the eastern column's requests and none to its
 credits. The column's credit loop grows from four cycles to five, which its

@@ -1013,6 +1013,32 @@ sign-off runs of release 1.0.1 (0a954ce, *Release 1.0.1*) drew them again.
      - 20 of 20, 2 more proved equivalent
      - 20 of 20, 2 more proved equivalent
 
+Gated register file clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the register file clocks gated (RTL b2551fd) the mutation checks of
+both levels were run again on the unchanged bench (``signoff run ... --only
+mutants``). The top drew the same mutants as before and caught 30 of 30 and
+20 of 20, 2 more proved equivalent. The slice caught 29 of 30 and 20 of 20,
+2 more proved equivalent, with one survivor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Survivor
+     - Effect
+     - Verdict
+   * - 16, ``clock_gate.sv:10``, ``test_mode`` stuck at 1 at the test enable
+       (``SE``) of ``u_collar1.u_sram.u_write_gate.u_icg``
+     - The write clock of one register file runs in every cycle, as it did
+       before release 1.2. The macro writes only with ``wen_in`` high, which
+       the mutant leaves alone, so no word, read or output changes; only the
+       macro's clock power rises.
+     - equivalent in function, a change of power alone. The bench, which is
+       locked, cannot see it, and the sign-off's proof left it undecided
+       because it cuts the macro out.
+
 Coverage
 --------
 
