@@ -9,16 +9,16 @@ lightship_axi,bench_roundtrip_write_gbytes_per_s,17.602
 lightship_axi,bench_singlebeat_read_requests_per_cycle,1
 lightship_axi,bench_singlebeat_write_requests_per_cycle,1
 lightship_axi,bench_write_gbytes_per_s,17.602
-lightship_axi,cell_area_um2,6422.48
+lightship_axi,cell_area_um2,6504.95
 lightship_axi,core_area_um2,114056
 lightship_axi,die_area_um2,114970
 lightship_axi,excepted_endpoints,138
 lightship_axi,exceptions,19
-lightship_axi,hold_slack_ns,0.008724
+lightship_axi,hold_slack_ns,0.00976
 lightship_axi,max_delays_ns,0.909
 lightship_axi,period_ns,0.909
-lightship_axi,power_mw,329.88
-lightship_axi,setup_slack_ns,0.066731
+lightship_axi,power_mw,162.573
+lightship_axi,setup_slack_ns,0.076062
 lightship_axi,synth_cells,21594
 lightship_axi,timed_endpoints,85801
 lightship_axi,wire_length_um,885676
