@@ -946,9 +946,12 @@ channels while the grid is built. Both supply nets then read as fully
 connected. The platform gives M8 and M9 no resistance, so the layout
 scripts set the extraction rules' figures for them.
 
-The top carries the current of all eight slices, about 40 mW each in the
-slice's own sign-off run, of which 34.2 mW are its four register files. With
-the top's own cells that is about 3 W/mm\ :sup:`2` over the strip. Each slice
+The top carries the current of all eight slices. Until release 1.2 that
+was about 40 mW each in the slice's own sign-off run, of which 34.2 mW were
+its four register files, and with the top's own cells about 3 W/mm\ :sup:`2`
+over the strip; the grid below was sized for it. With the register file
+clocks gated a slice draws 18.9 mW (13.3 mW in its register files) and the
+block 162.6 mW, about half. Each slice
 draws its current through the top's M7 onto its own M6 straps, which run
 the slice's full width at 1.32 ohm/um. With M7 pairs every 10.8 um the drop
 was 3.1% on VDD, most of it where the current left M7 for the slice straps.

@@ -212,9 +212,11 @@ again*. The sign-off run feeds each net at its bumps as an ideal source, so
 the drop in the package and the SoC ahead of the bumps is outside this
 budget.
 
-The top's whole sign-off run reads 331.4 mW for the block, with each slice at
-the power of its own run (*Top: denser grid, station fences, views with
-wires, whole sign-off*).
+The top's sign-off power run reads 162.57 mW for the block in the workload
+run, with each slice at the 18.88 mW of its own run, of which 10 mW are the
+specification's 2.5 mW for each register file (*Release 1.2: gated register
+file clocks*; 329.88 mW in release 1.1, whose register file clocks ran in
+every cycle).
 
 What the SoC must provide
 -------------------------

@@ -280,7 +280,8 @@ edge, as with an edge and the enable low, the stored words and the read data
 hold. The first access after a stopped clock needs nothing more, because the
 gate's latch takes the enable while the clock is low and passes the very edge
 that the port would have used. A read of the word being written in one cycle
-still gives no defined data, as before.
+still gives no defined data, as before. Nothing seen at the block's ports or
+registers changes, so *lightship-axi interface* stands as it was.
 
 Each gate is placed beside the clock pin that it drives, outside the macro's
 halo, and drives the pin through a BUFx6f of its own. The macro pin is 25 fF,
