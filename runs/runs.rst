@@ -282,6 +282,27 @@ is an estimate.
      - 3,670 and 6,422
      - a77765a, RTL frozen at 615c0ba
      - lightship_axi_clock_1
+   * - both levels, gated register file clocks, working build of 295b20d
+     - routed to GDS, hand-off views, final checks, flat timing, the slice's
+       whole sign-off, the top's sign-off placement, power and slack
+     - 75.1 slice, 76.1 top, 75.9 flat
+     - 0
+     - 5.5 slice, 9.8 top, 6.5 flat
+     - 489 at global route (433 edges over the adjusted capacity)
+     - 0
+     - 3,671 and 6,505
+     - 295b20d, RTL frozen at b2551fd
+     - release_1_2
+   * - both levels, release 1.2: clean build with the release bars
+     - make signoff from b38b15b: SIGNOFF PASS for the slice and every project check; the top's sign-off run again at de9d3c9, in progress at landing; passed so far: lock, size, structure, design, equiv, bench, rtl, coverage, gatesim, crossings, lvs, placement, mutants, drc, parasitics, electrical, slack, corners, power, grid
+     - 75.1 slice, 76.1 top, 75.9 flat
+     - 0
+     - 5.5 slice, 9.8 top, 6.5 flat
+     - not read
+     - 0
+     - 3,671 and 6,505
+     - b38b15b and de9d3c9 (top figures from the record run on 295b20d), RTL frozen at b2551fd
+     - release_1_2
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.

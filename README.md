@@ -12,71 +12,76 @@ of the configuration ring and scan chains.
 
 ![routed top](runs/lightship_axi_routed.png)
 
-Release 1.1 is commit a77765a, signed off at both levels with the release
-bars from a clean checkout beside the locked limits (*Top: clock skew by
-cause*, `runs/lightship_axi_clock_1.rst`). Release 1.0.1 (commit 0a954ce,
-*Release 1.0.1*, `runs/release_1_0_1.rst`) is the one before it. Since 1.0.1
-the top's buses run on planned repeaters (*lightship-axi floorplan*, Spine
-buses; commit 002118e, *Top: planned bus repeaters*,
-`runs/lightship_axi_repeaters_1.rst`), and its clock tree was corrected by
-cause (commit c55025f): the trunk's rule of double width, which the layers'
-width tables cannot hold, is now one of double spacing, and the tree is
-built from nine buffer sizes. The top's routed cells fell from 51,794 to
-33,163, its timing and electrical repair from 22,961 cells to 3,882 with the
-planned ones, its cell area from 7,889 to 6,422 um2 and its own power from
-12.32 to 11.57 mW; its `clk` skew over its flops and the slices' registers is
-23.6 ps at SS and 20.3 ps at FF, and setup reads +66.7 ps at the top and
-+63.6 ps in flat timing. The RTL is frozen at commit 615c0ba and the slice's
-layout is that of release 1.0. Later commits add a report on the planned
-repeaters' moves and name the bus of 35 more nets in the plan's report; the
-layout stays that of release 1.1.
+Release 1.2 is not yet signed off. Its release run, in a clean checkout
+beside the locked limits (*Release 1.2: gated register file clocks*,
+`runs/release_1_2.rst`), gave SIGNOFF PASS for the slice and passed every
+project check from `make signoff` at commit b38b15b. The top's sign-off
+failed there on the lockup latch's new name (allowed by pattern in 0a05e7a),
+stopped once on a full disk, and failed again on two scan outputs that the
+stitching had swapped (listed in de9d3c9). Its fourth run, at de9d3c9, which
+also holds the top's record (302d0fc), was in progress at landing; passed so
+far: lock, size, structure, design, equiv, bench, rtl, coverage, gatesim,
+crossings, lvs, placement, mutants, drc, parasitics, electrical, slack,
+corners, power, grid. Each register file port's clock is now gated by that
+port's enable in the SRAM wrapper (RTL frozen at commit b2551fd), since the
+macro's Liberty charges every clock edge and the workload enables each port
+in about 12% of the cycles. The slice's sign-off power fell from 39.79 to
+18.88 mW, against 18.90 mW derived in the plan (*lightship-axi plan*,
+Power), and the block's from 329.88 to 162.57 mW. The slice places each gate
+beside its macro pin and drives the pin through a buffer, and repairs hold
+in mbist as in shift; the top delays the trees of its two western clock taps
+and repairs to 70 ps after the tree. Release 1.1 (commit a77765a, *Top:
+clock skew by cause*, `runs/lightship_axi_clock_1.rst`) and release 1.0.1
+(commit 0a954ce, *Release 1.0.1*, `runs/release_1_0_1.rst`) are the ones
+before it.
 
 ## Targets and measured results
 
 Figures name the commit of the design they were measured on and the run
-record in `runs/` that holds them. Rows naming a77765a come from release
-1.1's run: a clean checkout of a77765a beside the locked limits, built from
-nothing by `make signoff` with the release bars (*Top: clock skew by cause*,
-`runs/lightship_axi_clock_1.rst`). Rows naming c55025f were read from the
+record in `runs/` that holds them. Rows naming de9d3c9 or b38b15b come from release
+1.2's run (`make signoff` at b38b15b, the top's sign-off again at de9d3c9): a clean checkout beside the locked limits, built from nothing by
+`make signoff` with the release bars (*Release 1.2: gated register file
+clocks*, `runs/release_1_2.rst`). Rows naming 295b20d were read from the
 working build of that commit, whose final DEFs the release run reproduced
-(a77765a is c55025f with the record renewed). Release 1.0.1's figures are in
-*Release 1.0.1*. "Bench" figures come from
-the sign-off command's bench check; the RTL and the bench are those of
-release 1.0.1.
+(de9d3c9 adds the records and the top's sign-off configuration, and later commits the documents). Release 1.1's figures
+are in *Top: clock skew by cause*. "Bench" figures come from the sign-off
+command's bench check on the RTL of b2551fd and the bench of release 1.0.1.
 
 | Target | Specification | Measured | Commit, run | State |
 | --- | --- | --- | --- | --- |
-| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | a77765a, lightship_axi_clock_1 (bench `workload`) | met |
-| Write throughput, master port | 17.6 GB/s | 17.602 GB/s | a77765a, lightship_axi_clock_1 (bench `workload`) | met |
-| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | a77765a, lightship_axi_clock_1 (bench `latency`) | met |
-| R latency, no contention | at most 9 cycles | 9 | a77765a, lightship_axi_clock_1 (bench `latency`) | met |
-| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`) | a77765a, lightship_axi_clock_1 | met |
-| Slice timing, all modes and corners | 0 ps or more | setup +75.7 ps, hold +1.5 ps (mbist, FF) | a77765a, lightship_axi_clock_1 | met |
-| Top timing, all modes and corners | 0 ps or more | setup +66.7 ps (SS), hold +8.7 ps (FF); slack 63 of 63 | a77765a, lightship_axi_clock_1 | met |
-| Top setup against release 1.0.1 | no more than 5 ps below +43.1 ps (top) and +40.1 ps (flat) | +66.7 ps top, +63.6 ps flat | a77765a, lightship_axi_clock_1 | met |
-| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +63.6 ps (func, SS), hold +2.4 ps (mbist, FF) | a77765a, lightship_axi_clock_1 | met |
-| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 86.2 ps, input hold 26.1 ps, output setup 25.9 ps, output hold 19.2 ps | a77765a, lightship_axi_clock_1 (final checks) | met |
-| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (release 1.1) | 23.6 ps at SS, 20.3 ps at FF | a77765a, lightship_axi_clock_1 (final checks) | met |
-| Slice clock skew | at most 15 ps | 11.2 ps at SS, 8.8 ps at FF | a77765a, lightship_axi_clock_1 (final checks) | met |
-| Slice static IR drop | 1% of the 3% | 0.49% | a77765a, lightship_axi_clock_1 | met |
-| Top static IR drop | 2% of the 3% | VDD 1.48% | a77765a, lightship_axi_clock_1 | met |
-| Macro paths, setup slack with collars | at least 45 ps | 492.1 ps worst | a77765a, lightship_axi_clock_1 (final checks) | met |
-| SLVT share | at most 28% of cells | slice 0.1%, top 0.7% | a77765a, lightship_axi_clock_1 (final checks) | met |
-| Channels between slices | at most 12 um | 4.536 um | a77765a, lightship_axi_clock_1 (final checks) | met |
-| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | a77765a, lightship_axi_clock_1 | met |
-| Slice start utilization | 54% | 54.4% at the floorplan, 68.1% routed | a77765a, lightship_axi_clock_1 (final checks) | met |
-| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,931 to 1,932 (2.9% apart); all shift (`make scan-shift`) | a77765a, lightship_axi_clock_1 | met |
-| Slice cells | about 25,000 | 16,323 synthesized, 22,091 placed | a77765a, lightship_axi_clock_1 | below the estimate |
-| Top cells | about 16,000 | 21,594 synthesized; routed 33,163: 21,581 logic, 2,898 planned repeaters, 984 timing and electrical repair, 4,059 port buffers, 2,287 hold, 1,353 clock tree (release 1.0.1: 51,794) | c55025f, lightship_axi_clock_1 | above the estimate |
-| Top bus repeaters and repair | at most the plan's total plus 10% (4,359) | 3,882 (2,898 planned, 984 stock) against a plan of 3,963 | c55025f, lightship_axi_clock_1 | met |
-| Top cell area | below release 1.0.1's 7,889 um2 | 6,422 um2 | a77765a, lightship_axi_clock_1 (sign-off `placement`) | met |
-| Top's own power, workload run | below release 1.0.1's 12.32 mW | 11.57 mW (block 329.88 mW with the slices) | a77765a, lightship_axi_clock_1 (sign-off `power`) | met |
-| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 30 of 30 (1 more equivalent), 20 of 20 (2 more equivalent) | a77765a, lightship_axi_clock_1 | met |
-| Mutants, top | the same bars | 30 of 30, 20 of 20 (2 more equivalent) | a77765a, lightship_axi_clock_1 | met |
-| Line and branch coverage | the sign-off command's bar: 90% | top 99.81% and 99.54%, slice 99.73% and 99.70% | a77765a, lightship_axi_clock_1 | met |
-| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 14.4 ps (inputs, FF), slice 4.5 ps (mbist FF) | c55025f, lightship_axi_clock_1 (`make handoff`) | met |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars | a77765a, lightship_axi_clock_1 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars | a77765a, lightship_axi_clock_1 | met |
+| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | de9d3c9, release_1_2 (bench `workload`) | met |
+| Write throughput, master port | 17.6 GB/s | 17.602 GB/s | de9d3c9, release_1_2 (bench `workload`) | met |
+| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | de9d3c9, release_1_2 (bench `latency`) | met |
+| R latency, no contention | at most 9 cycles | 9 | de9d3c9, release_1_2 (bench `latency`) | met |
+| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`) | de9d3c9, release_1_2 | met |
+| Slice power, workload run | at most the plan's derived 18.90 mW plus 10% (release 1.2) | 18.88 mW (release 1.1: 39.79): register files' clock pins 2.78, other pins 0.02, leakage 0.52, allowance 10.00; port clock gates and buffers 0.02, other gates 0.07, clock tree 2.15, logic 3.32 (`make register-file-power`) | de9d3c9, release_1_2 (sign-off `power`) | met |
+| Block power, workload run | at least 40% below release 1.1's 329.88 mW (release 1.2) | 162.57 mW, 50.7% lower; the top's own 11.55 mW | 295b20d, release_1_2 (sign-off record run) (sign-off `power`) | met |
+| Slice timing, all modes and corners | 0 ps or more | setup +75.1 ps, hold +5.5 ps (mbist, FF) | de9d3c9, release_1_2 | met |
+| Top timing, all modes and corners | 0 ps or more | setup +76.1 ps (SS), hold +9.8 ps (FF) | 295b20d, release_1_2 (sign-off record run) | met |
+| Top and flat setup against release 1.1 | no more than 5 ps below +66.7 ps (top) and +63.6 ps (flat) | +76.1 ps top, +75.9 ps flat | 295b20d, release_1_2 (sign-off record run) | met |
+| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +75.9 ps (func, SS), hold +6.5 ps (mbist, FF) | de9d3c9, release_1_2 (`make flat-timing-top`) | met |
+| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 58.2 ps, input hold 26.0 ps, output setup 32.2 ps, output hold 15.2 ps | de9d3c9, release_1_2 (final checks) | met |
+| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (releases 1.1 and 1.2) | 27.0 ps at SS, 18.4 ps at FF | de9d3c9, release_1_2 (final checks) | 30 ps met; 25 ps met at FF, missed by 2.0 ps at SS |
+| Slice clock skew | at most 15 ps | 14.7 ps at SS, 9.2 ps at FF; register files 20.2 ps (SS) and 14.1 ps (FF) ahead of the flops' mean; insertion 205.2 ps (SS), 119.0 ps (FF) | de9d3c9, release_1_2 (final checks) | met |
+| Slice static IR drop | 1% of the 3% | 0.32% (release 1.1: 0.49%) | de9d3c9, release_1_2 | met |
+| Top static IR drop | 2% of the 3% | not measured on this layout: the release run's `ir` had not reported at landing | de9d3c9, release_1_2 | open |
+| Macro paths, setup slack with collars | at least 45 ps | 401.4 ps worst (mbist, into the macro) | de9d3c9, release_1_2 (final checks) | met |
+| Register file clock gate enables, setup slack | at least 45 ps in func and mbist at SS (release 1.2) | 488.2 ps worst (func); macro clock pin slew 43.9 ps at worst against the macro's 227 ps | de9d3c9, release_1_2 (final checks) | met |
+| SLVT share | at most 28% of cells | slice 0.2%, top 0.9% | de9d3c9, release_1_2 (final checks) | met |
+| Channels between slices | at most 12 um | 4.536 um | de9d3c9, release_1_2 (final checks) | met |
+| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | de9d3c9, release_1_2 | met |
+| Slice start utilization | 54% | 54.4% at the floorplan, 68.0% routed | de9d3c9, release_1_2 (final checks) | met |
+| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,931 to 1,932 (2.9% apart); all shift (`make scan-shift`) | de9d3c9, release_1_2 | met |
+| Slice cells | about 25,000 | 16,355 synthesized, 22,055 placed (release 1.1: 16,323 and 22,091) | de9d3c9, release_1_2 | below the estimate |
+| Top cells | about 16,000 | 21,609 synthesized; routed 33,254: 21,594 logic, 2,942 planned repeaters, 1,221 timing and electrical repair, 4,058 port buffers, 2,071 hold, 1,367 clock tree | 295b20d, release_1_2 | above the estimate |
+| Top bus repeaters and repair | at most the plan's total plus 10% (4,413) | 4,163 (2,942 planned, 1,221 stock) against a plan of 4,012 | 295b20d, release_1_2 | met |
+| Top cell area | below release 1.0.1's 7,889 um2 | 6,505 um2 (release 1.1: 6,422) | 295b20d, release_1_2 (sign-off record run) (sign-off `placement`) | met |
+| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 29 of 30, the survivor a gate's test enable held high, which changes power alone (*lightship-axi verification*); 20 of 20 (2 more equivalent) | de9d3c9, release_1_2 | met |
+| Mutants, top | the same bars | 30 of 30, 20 of 20 (2 more equivalent) | de9d3c9, release_1_2 | met |
+| Line and branch coverage | the sign-off command's bar: 90% | top 99.81% and 99.54%, slice 99.73% and 99.70% | de9d3c9, release_1_2 | met |
+| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 12.0 ps (inputs, FF); slice -1.6 ps at `w_out_data[59]` (mbist, FF) in the router's timer, +5.5 ps in sign-off's | 295b20d, release_1_2 (`make handoff`) | met (files the same) |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25) | b38b15b, release_1_2 | met |
+| Sign-off, top | SIGNOFF PASS | fourth release run in progress at landing; passed so far: lock, size, structure, design, equiv, bench, rtl, coverage, gatesim, crossings, lvs, placement, mutants, drc, parasitics, electrical, slack, corners, power, grid | de9d3c9, release_1_2 | open |
 
 ## Open items
 
@@ -88,19 +93,28 @@ release 1.0.1.
   width and 37 at single width
   (*lightship-axi floorplan*, Clock trunks). `clk`'s feed still lies on an M6
   power pair and jogs (59 pieces); it adds latency, shared by every tap.
-- From tree to routing every clock group now comes 6 to 16 ps earlier, the
-  trunk's cells running 1 to 3 ps a stage faster on routed wires; the spread
-  it leaves is within 25 ps and is not corrected further. The `clk` skew of
-  23.6 ps at SS leaves 1.4 ps to the 25 ps target; any change to the top's
-  placement or tree re-rolls it. The sign-off command's own `clock_skew_ns`
-  figure, measured its own way and judged by no limit, reads 38.5 ps (65.8
-  ps on the layout of 002118e).
-- Hold is thin in flat timing: +2.4 ps (mbist, FF); the slice's own sign-off
-  reads +1.5 ps (mbist, FF). The top's sign-off reads +8.7 ps.
+- The top's `clk` skew is 27.0 ps at SS, 2.0 ps over the 25 ps that
+  releases 1.1 and 1.2 ask for (within the check's 30 ps); at FF it is
+  18.4 ps. The new slice's view carries 15 ps less clock insertion, and the
+  routed registers of the western taps came out 15 to 20 ps ahead of column
+  3's and the east end's; a buffer behind taps 0 and 1 answers most of it.
+  Each tap's routed mean still moves by up to 9 ps from one layout to the
+  next, and the builder's spread within a tap is 14 to 16 ps (*lightship-axi
+  floorplan*, Clock record). A routed change order that sizes each tap's
+  delay from the measured arrivals was not tried.
+- Hold is thin at the slice's `w_out_*` outputs: the slice's own margin is
+  1.4 ps at FF (8.7 ps in release 1.1), and the router's timer reads
+  `w_out_data[59]` at -1.6 ps in mbist at FF where the sign-off command
+  reads +5.5 ps at worst; the top's margin on the same pins is at least
+  15.2 ps. Flat hold is +6.5 ps (mbist, FF).
+- Global route is over the adjusted capacity by 489 tracks on 433 edges
+  (324 on 324 in release 1.1), all with free tracks; detailed routing is
+  clean.
 - The bus plan's stage spacing counts neither the height between a launch
   repeater and the chain nor the branches to the slice pins (review finding
-  DR-21): the worst transition on a planned net is 207 ps, under Liberty's
-  320 ps and over the 200 ps aimed at.
+  DR-21): the worst transition on a planned net is 228 ps at SS
+  (`bus_repeater_184`), under Liberty's 320 ps and over the 200 ps aimed
+  at (207 ps in release 1.1).
 - The slice's `w_out_*` pins stand at its west end, beside the write FIFO,
   so the top's W path crosses a slice's width and the W budget is 600 ps.
 - The RTL sends the subbursts of a SIZE 7 INCR burst (wider than the bus)
@@ -110,6 +124,15 @@ release 1.0.1.
 - The protocol checkers' port lists repeat the RTL's, and the broken case of
   the gate-level BIST run uses a copy of the register file model with one
   stuck cell.
+- The slice's mutation check leaves one survivor: the test enable of one
+  register file's write clock gate held high, which only clocks the macro
+  in every cycle, a change of power that the locked bench cannot see.
+- The constraints time `scan_out[24]` as the scan output of the chain that
+  ends on `cfg_clk` flops, but stitching put those flops on chain 27 in this
+  layout. The two ports carry nothing outside shift, where both clocks come
+  from one waveform, and are listed as static crossings in func and mbist;
+  the constraints should take the port from the stitched chains. The top's
+  lockup latch is allowed by the pattern `scan_lockup_*` for the same reason.
 - The plain hand-off SDC carries each output's clock path credit as a number
   for that layout, mode and corner, so it must be written again with any new
   layout (`make handoff` does).
@@ -120,10 +143,11 @@ release 1.0.1.
 | --- | --- |
 | `make ci` | the test command: sign-off of lock, design and bench at both levels, mutants, the slice flow through global placement, equivalence of its netlist, early constraint checks of both levels, the floorplan check, the four-state reset check, the protocol checkers in the simulator and the broken cases of the project's own checks |
 | `make handoff` | both levels from the checkout to GDS, and every hand-off view in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode and corner, scan chain map) |
-| `make signoff` | `make handoff`, then the sign-off command at both levels, scan shift, the gate-level BIST run and its broken case, the four-state reset check, flat timing, the final checks and the repeater move report; it fails if any of them fails (`SIGNOFF_ARGS=--release` for a release) |
+| `make signoff` | `make handoff`, then the sign-off command at both levels, scan shift, the gate-level BIST run and its broken case, the four-state reset check, flat timing, the final checks, the repeater move report and the slice's power by class; it fails if any of them fails (`SIGNOFF_ARGS=--release` for a release) |
 | `make flat-timing-top`, `make final-checks` | flat timing across both levels in every mode; the project's own layout checks |
 | `make bus-nets-top`, `make repeater-moves-top` | transition and slack on the planned repeaters' nets; how far each planned repeater lies from its planned place (at most 10 um) |
 | `make sva`, `make sva-bad`, `make sva-limit` | the bench's runs with the protocol checkers bound in; each assertion failing on its broken case; the lowered stall limit |
+| `make register-file-power` | the slice's power by class from the sign-off runs, the register files by clock pins, other pins, leakage and allowance, and the enables' duty |
 | `make bist-gate`, `make bist-gate-bad` | BIST of all 32 macros on the routed netlists; a stuck bit flagged on exactly its macro |
 | `make pin-order`, `make bist-map`, `make scan-map` | the generated hand-off documents, from the final DEFs |
 | `make model` | the protocol models (outside CI) |
