@@ -17,7 +17,7 @@ SCAN_SLICE_NETLIST ?= $(SCAN_SLICE_DIR)/9_final.v
 SCAN_SLICE_MAP ?= $(SCAN_SLICE_DIR)/scan_chains.txt
 
 # The top's latest stage from stitching on, with the traced map once it exists.
-SCAN_TOP_STAGES = 9_final 8_route 7_global_route 6_clock 5_detail 4_repair 3_stitch
+SCAN_TOP_STAGES = 9_final 8_eco 8_route 7_global_route 6_clock 5_detail 4_repair 3_stitch
 SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(SCAN_TOP_STAGES),$(SCAN_TOP_DIR)/$(stage).v)))
 SCAN_TOP_MAP ?= $(firstword $(wildcard $(SCAN_TOP_DIR)/scan_chains.txt $(SCAN_TOP_DIR)/3_stitch_chains.txt))
 

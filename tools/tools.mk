@@ -25,6 +25,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 # Layout scripts reach the router's own commands and options through these hooks.
 export TOOL_HOOKS := $(abspath tools/hooks)
 ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+ROUTED_EDITS_HOOK := tools/hooks/routed_edits.tcl
 CLOCK_TREE_HOOK := tools/hooks/clock_tree.tcl
 NOISE_CURES_HOOK := tools/hooks/noise_cures.tcl
 NET_LAYERS_HOOK := tools/hooks/net_layers.tcl
