@@ -52,7 +52,7 @@ $(TOP)/5_detail.odb: $(TOP)/4_repair.odb $(call content,flow/lightship_axi/detai
 # CLOCK TREE
 # Trunks along the spine with a tap at each column, then the repair behind them.
 $(TOP)/6_clock.odb: $(TOP)/5_detail.odb $(call content,flow/lightship_axi/clock.tcl) $(call content,$(CLOCK_TREE_HOOK)) \
-  $(call content,flow/lightship_axi/clock_groups.tcl)
+  $(call content,flow/lightship_axi/clock_groups.tcl) $(call content,flow/lightship_axi/clock_taps.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/clock.tcl > $(TOP)/6_clock.log 2>&1 || { tail -20 $(TOP)/6_clock.log; exit 1; }
 
 # ROUTING
@@ -64,7 +64,23 @@ $(TOP)/8_route.odb: $(TOP)/7_global_route.odb $(call content,flow/lightship_axi/
   $(call content,flow/lightship_axi/clock_groups.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/route.tcl > $(TOP)/8_route.log 2>&1 || { tail -20 $(TOP)/8_route.log; exit 1; }
 
-$(TOP)/9_final.odb: $(TOP)/8_route.odb $(call content,flow/lightship_axi/final.tcl)
+# ROUTED CLOCK CHANGE ORDER
+# The tap drivers sized from the routed arrivals, measured one corner a
+# session; the slice's own insertion comes from its clock reports.
+CHECKS_OUT ?= $(BUILD)/checks
+ECO_SLICE_CLOCKS := SLICE_CLOCKS_SS=$(CHECKS_OUT)/port_slice_clocks_SS.txt SLICE_CLOCKS_FF=$(CHECKS_OUT)/port_slice_clocks_FF.txt
+
+$(TOP)/8_eco.odb: $(TOP)/8_route.odb $(call content,flow/lightship_axi/clock_eco.tcl) $(call content,flow/lightship_axi/clock_taps.tcl) \
+  $(call content,$(ROUTED_EDITS_HOOK)) $(call content,$(ROUTED_REPAIR_HOOK)) $(call content,flow/lightship_axi/clock_groups.tcl) \
+  $(CHECKS_OUT)/port_slice_clocks_SS.txt $(CHECKS_OUT)/port_slice_clocks_FF.txt
+	for corner in SS FF; do \
+	  $(TOP_ENV) CORNERS=$$corner ECO_STEP=measure $(PNR) flow/lightship_axi/clock_eco.tcl > $(TOP)/8_eco_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP)/8_eco_$$corner.log; exit 1; }; \
+	done
+	$(TOP_ENV) ECO_STEP=apply $(ECO_SLICE_CLOCKS) $(PNR) flow/lightship_axi/clock_eco.tcl > $(TOP)/8_eco.log 2>&1 \
+	  || { tail -20 $(TOP)/8_eco.log; exit 1; }
+
+$(TOP)/9_final.odb: $(TOP)/8_eco.odb $(call content,flow/lightship_axi/final.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/final.tcl > $(TOP)/9_final.log 2>&1 || { tail -20 $(TOP)/9_final.log; exit 1; }
 
 # GDS

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_in 8_route
+set stage_in 8_eco
 source flow/lightship_axi/session.tcl
 source flow/lib/reports.tcl
 
