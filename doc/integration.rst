@@ -342,7 +342,7 @@ and the RTL, and are committed with them: *lightship-axi pin order,
 lightship_axi* and *lightship-axi pin order, port_slice* (``make
 pin-order``), *lightship-axi BIST map* (``make bist-map``) and
 *lightship-axi scan map* (``make scan-map``). The copies in the repository
-were written from the layouts of commit 295b20d, whose final DEFs have the
-SHA-256 digests ``7c47982039906854`` (top) and ``5e31ca14fab94b9f`` (slice). Each
+were written from the layouts of commit ef29827, whose final DEFs have the
+SHA-256 digests ``7b8df7d5aedf2413`` (top) and ``5e31ca14fab94b9f`` (slice). Each
 names the digest of every file it was read from, and must be written again
 whenever a layout changes.
