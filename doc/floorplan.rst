@@ -1101,8 +1101,9 @@ the closure work, each with a slice and a top synthesized and placed anew
 variation*), and at 29.9 ps in the layout of commit 002118e. The clock
 stage, the global route and the routing each write the late arrival of
 ``clk`` at the top's flops by clock-gate group (``6_tree_clock.rpt``,
-``7_global_route_clock.rpt``, ``8_route_clock.rpt``); the final checks add
-the slices' registers.
+``7_global_route_clock.rpt``, ``8_route_clock.rpt``), as does the routed
+change order that release 1.2 added (``8_eco_clock.rpt``); the final checks
+add the slices' registers.
 
 .. list-table:: The top's ``clk`` flops at SS by stage (ps; the skew of the final checks counts the slices' registers too)
    :header-rows: 1
@@ -1224,30 +1225,37 @@ within 2 ps of the others:
      - Release 1.1
      - 1.2, no tap delay
      - 1.2, taps 0 and 1 delayed, repair to 70 ps
+     - 1.2, and the routed change order (tap 2 a ``BUFx10``)
    * - 0 (151 registers in 1.2)
      - 571.6, 575.2, 579.8
      - 592.4, 594.2, 598.4
+     - 603.2, 604.9, 609.0
      - 603.2, 604.9, 609.0
    * - 1 (599)
      - 567.6, 576.9, 581.1
      - 588.5, 599.9, 602.9
      - 599.6, 610.8, 614.1
+     - 599.6, 610.8, 614.1
    * - 2 (943)
      - 575.4, 581.8, 587.6
      - 597.2, 605.1, 610.3
      - 590.4, 598.6, 604.3
+     - 599.1, 607.3, 613.0
    * - 3 (4,732)
      - 571.8, 584.8, 591.2
      - 606.7, 613.7, 621.6
+     - 599.3, 606.6, 614.3
      - 599.3, 606.6, 614.3
    * - east end (5,083)
      - 570.0, 576.5, 582.4
      - 600.7, 608.3, 618.1
      - 594.6, 602.8, 610.9
+     - 594.6, 602.8, 610.9
    * - slices, columns 0 to 3
      - 582.5 to 587.9
      - 588.5, 589.7, 592.4, 608.2
      - 599.5, 601.2, 587.4, 601.5
+     - 599.5, 601.2, 594.7, 601.5
 
 A buffer behind the taps of columns 0 and 1 (``clock_tap_delays``) now
 moves their whole trees, slices included, about 16 ps later after the tree
@@ -1289,10 +1297,30 @@ at +44 ps with the 45 ps target.
      - 27.0 / 18.4
      - +75.4
      - yes
+   * - the same, then the routed change order: ``clk_tap_2`` from
+       ``BUFx12f`` to ``BUFx10``
+     - 19.7 / 20.2
+     - +75.4
+     - yes
 
-The skew is within the check's 30 ps and 2.0 ps over the 25 ps that release
-1.1 held at SS; at FF it is within both. What is left is the builder's
+With the delays alone the skew was within the check's 30 ps and 2.0 ps
+over the 25 ps that release 1.1 held at SS. What was left is the builder's
 spread within a tap (14 to 16 ps) and the layout-to-layout move of each
-tap's routed mean, which a delay fixed before routing cannot follow. A
-routed change order that measures each tap and sizes its delay was not
-tried.
+tap's routed mean, which a delay fixed before routing cannot follow, so the
+top's flow now ends with a routed change order (stage ``8_eco``,
+``flow/lightship_axi/clock_eco.tcl``). It measures the late arrivals below
+the cell that drives each tap's tree (the delay where there is one, else
+the tap buffer) on the routed wires, one corner a session, for each of the
+nine clock buffer sizes, and counts each slice's registers at its clock pin
+plus the slice's own mean insertion from the slice's clock report at that
+corner. It keeps the sizes that give the least of the larger SS and FF
+spread, with the fewest changed cells among choices within 0.1 ps, and only
+for a gain of 1 ps or more; the router then places the resized cell,
+routes its nets and repairs hold on the extracted wires. A size changes the
+arrivals below its own driver alone, so the taps are measured apart and
+every combination is scored. On this layout it predicted 20.0 ps and chose
+one change: tap 2, the earliest with its slices at 587.4 ps, from
+``BUFx12f`` to ``BUFx10``, which moved its registers 8.7 ps and its slices
+7.3 ps later at SS. The final checks then read 19.7 ps at SS and 20.2 ps at
+FF, where the latest register is now tap 2's (388.8 ps) and the earliest
+the east end's (368.7 ps). The other taps' arrivals did not move.
