@@ -289,8 +289,9 @@ so the SoC's own cell derate applies to them as to any cell, while the setup
 and hold arcs hold the derates already. Timed that way, the views agreed with
 flat timing across both levels within 2.7 ps on the arcs compared on release
 1.0.1's layouts (*Hand-off views on the release layouts*), within 2.2 ps
-on those of commit c55025f, and within 1.9 ps on those of commit 295b20d
-(``make view-arcs-top``, worst at ``s0_axi_rdata[0]``, late rise at SS). The
+on those of commit c55025f, and within 1.9 ps on those of commits 295b20d
+and ef29827 (``make view-arcs-top``, worst at ``s0_axi_rdata[0]``, late rise
+at SS). The
 slice's views are written by the same script. The views are written in func
 and have no arc on ``test_mode``, ``scan_en`` and ``mbist_en``.
 
