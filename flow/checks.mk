@@ -56,7 +56,8 @@ $(CHECKS_OUT)/port_slice_ports_%.txt: $(SLICE)/9_final.odb $(call content,flow/c
 
 # JUDGEMENT
 # Every check runs, and the target fails if any of them missed or could not read its input.
-final-checks: $(SLICE)/9_final.odb $(TOP)/9_final.odb $(SLICE_LEF) $(CHECK_REPORTS) scripts/final_checks.py
+final-checks: $(SLICE)/9_final.odb $(TOP)/9_final.odb $(SLICE_LEF) $(CHECK_REPORTS) scripts/final_checks.py \
+  $(SLICE)/scan_chains.txt $(TOP)/scan_chains.txt
 	mkdir -p $(CHECKS_OUT)
 	status=0; \
 	for check in \
@@ -66,7 +67,8 @@ final-checks: $(SLICE)/9_final.odb $(TOP)/9_final.odb $(SLICE_LEF) $(CHECK_REPOR
 	  "clocks clocks --slice $(CHECK_SLICE_CLOCKS) --top $(CHECK_TOP_CLOCKS)" \
 	  "macro_paths macro-paths $(CHECK_MACRO_PATHS)" \
 	  "budgets budgets --top $(CHECK_BUDGETS) --slice-clocks $(CHECK_SLICE_CLOCKS)" \
-	  "clock_slew clock-slew $(sort $(wildcard constraints/*.sdc))"; do \
+	  "clock_slew clock-slew $(sort $(wildcard constraints/*.sdc))" \
+	  "scan_ports scan-ports --slice-map $(SLICE)/scan_chains.txt --top-map $(TOP)/scan_chains.txt constraints/lightship_axi_ports.sdc constraints/lightship_axi_shift.sdc"; do \
 	  set -- $$check; name=$$1; shift; \
 	  $(FINAL_CHECKS) "$$@" > $(CHECKS_OUT)/$$name.txt; code=$$?; \
 	  cat $(CHECKS_OUT)/$$name.txt; echo; \
@@ -90,7 +92,8 @@ final-checks-bad: scripts/final_checks.py
 	  "1 macro-paths $(BAD)/slow_macro_clock.txt" \
 	  "2 macro-paths $(BAD)/cut_short_macro_report.txt" \
 	  "1 budgets --modes func --top $(BAD)/late_input_func_SS.txt $(BAD)/late_input_func_FF.txt --slice-clocks $(BAD)/slice_clocks_SS.txt $(BAD)/slice_clocks_FF.txt" \
-	  "1 clock-slew $(BAD)/clock_slew_limit.sdc"; do \
+	  "1 clock-slew $(BAD)/clock_slew_limit.sdc" \
+	  "1 scan-ports --slice-map $(BAD)/slice_chains.txt --top-map $(BAD)/top_chains.txt $(BAD)/ring_scan_outputs_24.sdc"; do \
 	  set -- $$check; expected=$$1; shift; \
 	  $(FINAL_CHECKS) "$$@" | tail -3; code=$${PIPESTATUS[0]}; \
 	  if [ $$code -eq $$expected ]; then echo "rejected as expected: $$*"; \

@@ -603,6 +603,50 @@ def check_clock_slew(args):
     return table
 
 
+# SCAN OUTPUTS BY CLOCK
+# The constraints time each scan output on the clock of its chain's last flop:
+# the ports listed in ring_scan_outputs count from cfg_clk, the rest from clk.
+# Stitching picks the chain that ends on cfg_clk flops by location, so the
+# list is held against the traced chain maps. A slice's chain c leaves the top
+# as scan_out[3 * copy + c].
+def chain_end_clocks(path):
+    ends = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"# chain (\d+): \d+ flops, clocks (.+?), \d+ change", line)
+            if found:
+                ends[int(found.group(1))] = found.group(2).split(" then ")[-1]
+    if not ends:
+        raise Unreadable(f"{path}: no chain headers")
+    return ends
+
+
+def check_scan_ports(args):
+    table = Table("scan outputs by clock")
+    slice_ends = chain_end_clocks(args.slice_map)
+    top_ends = chain_end_clocks(args.top_map)
+    table.notes.append(f"slice chains: {args.slice_map} ({file_date(args.slice_map)})")
+    table.notes.append(f"top chains: {args.top_map} ({file_date(args.top_map)})")
+    per_slice = len(slice_ends)
+    expected = {copy * per_slice + chain for copy in range(args.copies)
+                for chain, clock in slice_ends.items() if clock == args.end_clock}
+    expected |= {chain for chain, clock in top_ends.items() if clock == args.end_clock}
+    for path in args.sdc:
+        with open(path) as handle:
+            text = handle.read().replace("\\\n", " ")
+        lists = re.findall(r"^\s*set\s+ring_scan_outputs\s+\[get_ports\s+\{([^}]*)\}\]", text, re.M)
+        if len(lists) != 1:
+            raise Unreadable(f"{path}: {len(lists)} ring_scan_outputs lists, wanted 1")
+        named = [re.fullmatch(r"scan_out\[(\d+)\]", word) for word in lists[0].split()]
+        if not all(named):
+            raise Unreadable(f"{path}: unread port in ring_scan_outputs")
+        listed = {int(word.group(1)) for word in named}
+        show = lambda ports: " ".join(str(port) for port in sorted(ports)) or "none"
+        table.judge(f"{os.path.basename(path)} ring scan outputs", show(listed),
+                    f"chains ending on {args.end_clock}: {show(expected)}", listed == expected)
+    return table
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the final layouts to the project's own targets.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -652,6 +696,14 @@ def main():
     slew = commands.add_parser("clock-slew", help="clock-path slew limits set by the constraints")
     slew.add_argument("sdc", nargs="*")
     slew.set_defaults(run=check_clock_slew)
+
+    scan = commands.add_parser("scan-ports", help="scan outputs timed on the clock of their chain's end")
+    scan.add_argument("--slice-map", required=True)
+    scan.add_argument("--top-map", required=True)
+    scan.add_argument("--copies", type=int, default=8)
+    scan.add_argument("--end-clock", default="cfg_clk")
+    scan.add_argument("sdc", nargs="+")
+    scan.set_defaults(run=check_scan_ports)
 
     args = parser.parse_args()
     try:
