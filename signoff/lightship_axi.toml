@@ -717,13 +717,6 @@ load_ff = 5.0
 # handshakes and status word. Crossings inside the slices are judged at the
 # slice's level.
 [[crossing]]
-scheme = "static"
-from = ["u_ring_top_node.u_stage.out_data[3]", "u_station0.r_out_data[95]"]
-to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "the last flops of chains 27 (cfg_clk) and 24 (clk) reach their scan outputs, which carry nothing outside shift, where both clocks come from one waveform; the constraints time scan_out[24] on cfg_clk and the other scan outputs on clk, and stitching put the cfg_clk chain on 27 in the layout of 295b20d"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.meta", "u_core_reset_sync.sync_rst_n"]
