@@ -1298,9 +1298,15 @@ at +44 ps with the 45 ps target.
      - +75.4
      - yes
    * - the same, then the routed change order: ``clk_tap_2`` from
-       ``BUFx12f`` to ``BUFx10``
+       ``BUFx12f`` to ``BUFx10`` (ef29827)
      - 19.7 / 20.2
      - +75.4
+     - yes
+   * - the layout of 765397f (``scan_out[27]`` timed on ``cfg_clk``): the
+       change order took ``clk_tap_2`` to ``BUFx8`` and ``clk_tap_east`` to
+       ``BUFx10``
+     - 18.1 / 17.8 (29.6 at SS as routed)
+     - see the release record
      - yes
 
 With the delays alone the skew was within the check's 30 ps and 2.0 ps
@@ -1324,3 +1330,10 @@ one change: tap 2, the earliest with its slices at 587.4 ps, from
 7.3 ps later at SS. The final checks then read 19.7 ps at SS and 20.2 ps at
 FF, where the latest register is now tap 2's (388.8 ps) and the earliest
 the east end's (368.7 ps). The other taps' arrivals did not move.
+
+The next layout, of commit 765397f, differs only in the output budgets of
+two scan ports, yet its routed spread before the change order was 29.6 ps
+at SS, which shows again how far a tap's routed mean moves between layouts.
+The change order predicted 18.1 ps with two changes, ``clk_tap_2`` to
+``BUFx8`` and ``clk_tap_east`` to ``BUFx10``, and the final checks read
+18.1 ps at SS and 17.8 ps at FF.

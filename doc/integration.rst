@@ -289,9 +289,9 @@ so the SoC's own cell derate applies to them as to any cell, while the setup
 and hold arcs hold the derates already. Timed that way, the views agreed with
 flat timing across both levels within 2.7 ps on the arcs compared on release
 1.0.1's layouts (*Hand-off views on the release layouts*), within 2.2 ps
-on those of commit c55025f, and within 1.9 ps on those of commits 295b20d
-and ef29827 (``make view-arcs-top``, worst at ``s0_axi_rdata[0]``, late rise
-at SS). The
+on those of commit c55025f, and within 1.9 ps on those of commits 295b20d,
+ef29827 and 765397f (``make view-arcs-top``, worst at ``s0_axi_rdata[0]``,
+late rise at SS). The
 slice's views are written by the same script. The views are written in func
 and have no arc on ``test_mode``, ``scan_en`` and ``mbist_en``.
 
@@ -343,7 +343,7 @@ and the RTL, and are committed with them: *lightship-axi pin order,
 lightship_axi* and *lightship-axi pin order, port_slice* (``make
 pin-order``), *lightship-axi BIST map* (``make bist-map``) and
 *lightship-axi scan map* (``make scan-map``). The copies in the repository
-were written from the layouts of commit ef29827, whose final DEFs have the
-SHA-256 digests ``7b8df7d5aedf2413`` (top) and ``5e31ca14fab94b9f`` (slice). Each
+were written from the layouts of commit 765397f, whose final DEFs have the
+SHA-256 digests ``6beb8ed9a1925a13`` (top) and ``5e31ca14fab94b9f`` (slice). Each
 names the digest of every file it was read from, and must be written again
 whenever a layout changes.
