@@ -29,6 +29,25 @@ Layout changes
   repair after the tree aims at 70 ps of setup, because the delayed taps
   took the W skid's gate enables to +44 ps with the old 45 ps target.
 
+- Top, routed clock change order (commit ef29827, stage ``8_eco``). With the
+  tap delays alone the skew was 27.0 ps at SS, 2.0 ps over the target. The
+  new stage measures the routed arrivals below each tap's driving cell for
+  each of the nine clock buffer sizes, one corner a session, and keeps the
+  sizes with the least of the larger SS and FF spread; the router then
+  places the resized cells, routes their nets and repairs hold. On
+  295b20d's layout it took ``clk_tap_2`` from ``BUFx12f`` to ``BUFx10``
+  (19.7 ps at SS, 20.2 ps at FF); on 765397f's, ``clk_tap_2`` to ``BUFx8``
+  and ``clk_tap_east`` to ``BUFx10`` (18.1 ps and 17.8 ps, from 29.6 ps at
+  SS as routed) (*lightship-axi floorplan*, Clock record).
+- Top constraints (commit 765397f). Stitching ends chain 27, not 24, on the
+  top's ``cfg_clk`` flops, and the constraints now time ``scan_out[27]`` on
+  ``cfg_clk`` and ``scan_out[24]`` on ``clk``. Timed the other way, each was
+  a path between the two clocks, whose hold check the constraints cut, and
+  the top's sign-off failed ``constrained``. The static crossing entry that
+  had let ``crossings`` pass on the mismatch left the sign-off
+  configuration. The top was laid out again; chain 27 still ends on
+  ``cfg_clk``.
+
 The review of the change (*lightship-axi design review*, Register file
 clock gates, DR-29 to DR-33) found the slow macro clock edge before the
 layout did, and the buffer, the clock pin slew report and the mbist hold
@@ -44,37 +63,51 @@ final-checks-bad``, now part of ``make ci``. That run found the late-input
 budget case passing since the spine budget became 400 ps; the case's input
 is now 200 ps later. ``scripts/register_file_power.py`` (``make
 register-file-power``) splits the slice's power from the sign-off run's
-table of instances and activity.
+table of instances and activity. The final checks also hold the
+constraints' list of scan outputs timed on ``cfg_clk`` against the traced
+chain maps of both levels (scan outputs by clock, commit d78f98a); it fails
+on the constraints of ef29827 and on a bad case in ``make
+final-checks-bad``, and passes on those of 765397f.
 
 Figures
 -------
 
-The figures of release 1.2 come from its release run in a clean checkout
-beside the locked limits. ``make signoff SIGNOFF_ARGS=--release`` ran from
-commit b38b15b, which holds the slice's renewed record: it built both levels
-(final DEFs equal to those of the working build of 295b20d, top
-``7c47982039906854``, slice ``5e31ca14fab94b9f``) and gave SIGNOFF PASS for
-the slice, with scan shift, the gate-level BIST and its broken case, the
-four-state check, flat timing, the final checks and the repeater moves all
-passing, in 31 minutes. The top's sign-off there failed ``structure``: its
-configuration allowed the lockup latch by its old name (``scan_lockup_24``),
-and stitching now names it ``scan_lockup_27``. Commit 0a05e7a allows
-``scan_lockup_*``, and the top's sign-off was started again in the same
-checkout. That second run stopped when the disk filled. The third, at
-302d0fc, which adds the top's record, failed ``crossings``: stitching had put
-the top's ``cfg_clk`` flops on chain 27, while the constraints time
-``scan_out[24]`` as that chain's output, so ``scan_out[27]`` took ``cfg_clk``
-data on a ``clk`` budget and ``scan_out[24]`` the reverse. The ports carry
-nothing outside shift, where both clocks come from one waveform, and commit
-de9d3c9 lists them as static crossings in func and mbist. The fourth run, at
-de9d3c9, was in progress at landing; passed so far: lock, size, structure, design, equiv, bench, rtl, coverage, gatesim, crossings, lvs, placement, mutants, drc, parasitics, electrical, slack, corners, power, grid; the release is not signed off until it, or a fresh
-run, gives SIGNOFF PASS. The register file power report, which reads both
-levels' runs, waits for it; its figures above come from the slice's release
-run and the top's record run. The view arcs,
-plain SDC and cell classes were read from the working build. Release 1.1's come
-from its own release run (*Top: clock skew by cause*). The power split is
-``make register-file-power`` on the sign-off power runs (TT, the workload
-run).
+The figures of release 1.2 come from its release runs in clean checkouts
+beside the locked limits. The first, ``make signoff
+SIGNOFF_ARGS=--release`` from commit b38b15b, gave SIGNOFF PASS for the
+slice and passed every project check in 31 minutes; its top sign-off
+failed ``structure`` on the lockup latch's new name (allowed by pattern in
+0a05e7a), stopped once on a full disk, failed ``crossings`` on the two
+swapped scan outputs (then listed as static crossings in de9d3c9), and its
+fourth try died with the session after 20 checks had passed.
+
+The second, from commit ef29827 with the routed change order, built both
+levels from nothing (final DEFs equal to the working build's: top
+``7b8df7d5aedf2413``, slice ``5e31ca14fab94b9f``) and gave SIGNOFF PASS for
+the slice (29 checks, record 25 of 25; slice figures below). The top's
+sign-off passed lock, size, structure, design, bench, equiv, rtl, coverage,
+placement, crossings, gatesim, mutants, lvs, drc, grid, macros, parasitics,
+electrical, slack, corners, power, exceptions, clocks, sdc and ir (top
+drop 0.70% on VDD, 0.64% on VSS), and failed ``constrained`` on one item:
+``scan_out[27]`` was timed against a clock for setup with its hold cut.
+That run was stopped before ``routing``, ``levels`` and ``record``, since
+the fix changes the top's layout.
+
+Commit 765397f fixes the constraints (above). In a copy of the second run's
+build, with a clean checkout of 765397f, ``make handoff`` laid out the top
+again (top DEF ``6beb8ed9a1925a13``, the same as the working build's), and
+scan shift (30 of 30 chains), the gate-level BIST (32 of 32 macros, 1,289
+cycles) and its broken case, the four-state check (82 of 82), flat timing,
+the final checks and the repeater moves all passed. The top's sign-off with
+the release bars on that layout was running at landing, so release 1.2 is
+not signed off at the top, and the block's power, the top's sign-off
+slack and cell area and the top's IR drop on that layout are not yet
+measured; the block's power below is from the top's record run on 295b20d,
+whose slices are the same. The view arcs and plain SDC were read from the
+working build of 765397f. Release 1.1's figures come from its own release
+run (*Top: clock skew by cause*). The power split is ``make
+register-file-power`` on the sign-off power runs of 295b20d (TT, the
+workload run).
 
 .. list-table:: Slice power in the workload run (mW)
    :header-rows: 1
@@ -149,27 +182,26 @@ write FIFO's macros and 11.89% for the read FIFO's, each port.
    * - Slice setup / hold, sign-off (ps)
      - +75.7 / +1.5
      - +75.1 / +5.5
-   * - Top setup / hold, sign-off (ps)
-     - +66.7 / +8.7
-     - +76.1 / +9.8
+   * - Top setup / hold (ps)
+     - +66.7 / +8.7 (sign-off)
+     - +76.1 / +9.8 (sign-off, 295b20d); +69.8 / +9.7 (flow's last stage, 765397f)
    * - Flat setup / hold (ps)
      - +63.6 / +2.4
-     - +75.9 / +6.5
+     - +73.4 / +6.5 (765397f)
    * - Top ``clk`` skew, SS / FF (ps)
      - 23.6 / 20.3
-     - 27.0 / 18.4
+     - 18.1 / 17.8 (765397f; 27.0 / 18.4 at 295b20d without the change order)
    * - Top cells routed, repair with planned repeaters
      - 33,163, 3,882
-     - 33,254, 4,163
+     - 33,365, 4,123 (765397f)
    * - Top cell area (um2)
      - 6,422.5
-     - 6,505
+     - 6,505 (295b20d)
    * - Static IR drop, slice / top
      - 0.49% / 1.48%
-     - 0.32% / not measured
+     - 0.32% / 0.70% (top on ef29827's layout)
 
-What did not come out as asked: the top's ``clk`` skew is 2.0 ps over the
-25 ps target at SS (*lightship-axi floorplan*, Clock record), and the
-slice's ``w_out_*`` hold margin fell to 1.4 ps at FF. Mutant survivor 16 of
-the slice (a gate's test enable held high) changes power alone and is
-listed in *lightship-axi verification*.
+What did not come out as asked: the top's sign-off on the final layout had
+not ended at landing, and the slice's ``w_out_*`` hold margin fell to
+1.4 ps at FF. Mutant survivor 16 of the slice (a gate's test enable held
+high) changes power alone and is listed in *lightship-axi verification*.

@@ -294,14 +294,41 @@ is an estimate.
      - 295b20d, RTL frozen at b2551fd
      - release_1_2
    * - both levels, release 1.2: clean build with the release bars
-     - make signoff from b38b15b: SIGNOFF PASS for the slice and every project check; the top's sign-off run again at de9d3c9, in progress at landing; passed so far: lock, size, structure, design, equiv, bench, rtl, coverage, gatesim, crossings, lvs, placement, mutants, drc, parasitics, electrical, slack, corners, power, grid
-     - 75.1 slice, 76.1 top, 75.9 flat
+     - make signoff from b38b15b: SIGNOFF PASS for the slice and every
+       project check; the top's sign-off failed structure, then crossings,
+       and its fourth try died with the session
+     - 75.1 slice
      - 0
-     - 5.5 slice, 9.8 top, 6.5 flat
+     - 5.5 slice
      - not read
      - 0
-     - 3,671 and 6,505
-     - b38b15b and de9d3c9 (top figures from the record run on 295b20d), RTL frozen at b2551fd
+     - 3,671
+     - b38b15b and de9d3c9, RTL frozen at b2551fd
+     - release_1_2
+   * - both levels, release 1.2 with the routed clock change order: clean
+       build with the release bars
+     - make signoff from ef29827: SIGNOFF PASS for the slice (record 25 of
+       25); the top's sign-off failed constrained (scan_out[27]) and was
+       stopped after ir
+     - 75.1 slice
+     - 0
+     - 5.5 slice
+     - not read
+     - 0
+     - 3,671
+     - ef29827, RTL frozen at b2551fd
+     - release_1_2
+   * - top of release 1.2 laid out again, in a copy of that build
+     - make handoff from 765397f, scan shift, BIST, four-state check, flat
+       timing, final checks and repeater moves pass; the top's sign-off with
+       the release bars running at landing
+     - 69.8 top (flow's last stage), 73.4 flat
+     - 0
+     - 9.7 top (flow's last stage), 6.5 flat
+     - 509 at global route (444 edges over the adjusted capacity)
+     - 0
+     - not read
+     - 765397f, RTL frozen at b2551fd
      - release_1_2
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``

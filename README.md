@@ -12,76 +12,83 @@ of the configuration ring and scan chains.
 
 ![routed top](runs/lightship_axi_routed.png)
 
-Release 1.2 is not yet signed off. Its release run, in a clean checkout
-beside the locked limits (*Release 1.2: gated register file clocks*,
-`runs/release_1_2.rst`), gave SIGNOFF PASS for the slice and passed every
-project check from `make signoff` at commit b38b15b. The top's sign-off
-failed there on the lockup latch's new name (allowed by pattern in 0a05e7a),
-stopped once on a full disk, and failed again on two scan outputs that the
-stitching had swapped (listed in de9d3c9). Its fourth run, at de9d3c9, which
-also holds the top's record (302d0fc), was in progress at landing; passed so
-far: lock, size, structure, design, equiv, bench, rtl, coverage, gatesim,
-crossings, lvs, placement, mutants, drc, parasitics, electrical, slack,
-corners, power, grid. Each register file port's clock is now gated by that
-port's enable in the SRAM wrapper (RTL frozen at commit b2551fd), since the
-macro's Liberty charges every clock edge and the workload enables each port
-in about 12% of the cycles. The slice's sign-off power fell from 39.79 to
-18.88 mW, against 18.90 mW derived in the plan (*lightship-axi plan*,
-Power), and the block's from 329.88 to 162.57 mW. The slice places each gate
-beside its macro pin and drives the pin through a buffer, and repairs hold
-in mbist as in shift; the top delays the trees of its two western clock taps
-and repairs to 70 ps after the tree. Release 1.1 (commit a77765a, *Top:
-clock skew by cause*, `runs/lightship_axi_clock_1.rst`) and release 1.0.1
-(commit 0a954ce, *Release 1.0.1*, `runs/release_1_0_1.rst`) are the ones
-before it.
+Release 1.2 is not yet signed off at the top. Its release run
+(*Release 1.2: gated register file clocks*, `runs/release_1_2.rst`),
+`make signoff SIGNOFF_ARGS=--release` in a clean checkout of commit ef29827
+beside the locked limits, gave SIGNOFF PASS for the slice (29 checks, record
+25 of 25). The top's sign-off there passed every check up to `ir` but
+`constrained`, on one item: the constraints timed `scan_out[27]` on `clk`,
+while stitching ends chain 27 on `cfg_clk` flops, so the clock pair's hold
+cut took that port's hold check. Commit 765397f times `scan_out[27]` on
+`cfg_clk`, the final checks now hold that list against the traced chains,
+and the top was laid out again; its sign-off with the release bars was
+running on that layout, in a copy of the release build, at landing. Each
+register file port's clock is gated by that port's enable in the SRAM
+wrapper (RTL frozen at commit b2551fd), since the macro's Liberty charges
+every clock edge and the workload enables each port in about 12% of the
+cycles: the slice's sign-off power fell from 39.79 to 18.88 mW, against
+18.90 mW derived in the plan (*lightship-axi plan*, Power), and the block's
+from 329.88 to 162.57 mW (measured on the layout of 295b20d). The slice
+places each gate beside its macro pin and drives the pin through a buffer,
+and repairs hold in mbist as in shift. The top delays the trees of its two
+western clock taps, repairs to 70 ps after the tree, and ends its flow with
+a routed clock change order that sizes each tap's driver from the measured
+arrivals (commit ef29827): its `clk` skew is 18.1 ps at SS and 17.8 ps at FF
+(27.0 and 18.4 ps without it). Release 1.1 (commit a77765a, *Top: clock
+skew by cause*, `runs/lightship_axi_clock_1.rst`) and release 1.0.1 (commit
+0a954ce, *Release 1.0.1*, `runs/release_1_0_1.rst`) are the ones before it.
 
 ## Targets and measured results
 
 Figures name the commit of the design they were measured on and the run
-record in `runs/` that holds them. Rows naming de9d3c9 or b38b15b come from release
-1.2's run (`make signoff` at b38b15b, the top's sign-off again at de9d3c9): a clean checkout beside the locked limits, built from nothing by
-`make signoff` with the release bars (*Release 1.2: gated register file
-clocks*, `runs/release_1_2.rst`). Rows naming 295b20d were read from the
-working build of that commit, whose final DEFs the release run reproduced
-(de9d3c9 adds the records and the top's sign-off configuration, and later commits the documents). Release 1.1's figures
-are in *Top: clock skew by cause*. "Bench" figures come from the sign-off
-command's bench check on the RTL of b2551fd and the bench of release 1.0.1.
+record in `runs/` that holds them. Rows naming ef29827 come from release
+1.2's run: `make signoff` with the release bars in a clean checkout of that
+commit beside the locked limits, built from nothing (*Release 1.2: gated
+register file clocks*, `runs/release_1_2.rst`). Rows naming 765397f come
+from a copy of that release build with a clean checkout of 765397f, which
+lays out the top again (the slice's layout is unchanged): the top's flow, hand-off views,
+scan shift, the gate-level BIST and its broken case, the four-state check,
+flat timing, the final checks and the repeater moves. Rows naming 295b20d
+come from the top's record run on that commit's layout. Release 1.1's
+figures are in *Top: clock skew by cause*. "Bench" figures come from the
+sign-off command's bench check on the RTL of b2551fd and the bench of
+release 1.0.1.
 
 | Target | Specification | Measured | Commit, run | State |
 | --- | --- | --- | --- | --- |
-| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | de9d3c9, release_1_2 (bench `workload`) | met |
-| Write throughput, master port | 17.6 GB/s | 17.602 GB/s | de9d3c9, release_1_2 (bench `workload`) | met |
-| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | de9d3c9, release_1_2 (bench `latency`) | met |
-| R latency, no contention | at most 9 cycles | 9 | de9d3c9, release_1_2 (bench `latency`) | met |
-| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`) | de9d3c9, release_1_2 | met |
-| Slice power, workload run | at most the plan's derived 18.90 mW plus 10% (release 1.2) | 18.88 mW (release 1.1: 39.79): register files' clock pins 2.78, other pins 0.02, leakage 0.52, allowance 10.00; port clock gates and buffers 0.02, other gates 0.07, clock tree 2.15, logic 3.32 (`make register-file-power`) | de9d3c9, release_1_2 (sign-off `power`) | met |
+| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | ef29827, release_1_2 (bench `workload`) | met |
+| Write throughput, master port | 17.6 GB/s | 17.602 GB/s | ef29827, release_1_2 (bench `workload`) | met |
+| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | ef29827, release_1_2 (bench `latency`) | met |
+| R latency, no contention | at most 9 cycles | 9 | ef29827, release_1_2 (bench `latency`) | met |
+| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`); the broken case flags its stuck macro alone | 765397f, release_1_2 | met |
+| Slice power, workload run | at most the plan's derived 18.90 mW plus 10% (release 1.2) | 18.88 mW (release 1.1: 39.79); split on the same slice layout at 295b20d: register files' clock pins 2.78, other pins 0.02, leakage 0.52, allowance 10.00; port clock gates and buffers 0.02, other gates 0.07, clock tree 2.15, logic 3.32 (`make register-file-power`) | ef29827, release_1_2 (sign-off `power`) | met |
 | Block power, workload run | at least 40% below release 1.1's 329.88 mW (release 1.2) | 162.57 mW, 50.7% lower; the top's own 11.55 mW | 295b20d, release_1_2 (sign-off record run) (sign-off `power`) | met |
-| Slice timing, all modes and corners | 0 ps or more | setup +75.1 ps, hold +5.5 ps (mbist, FF) | de9d3c9, release_1_2 | met |
-| Top timing, all modes and corners | 0 ps or more | setup +76.1 ps (SS), hold +9.8 ps (FF) | 295b20d, release_1_2 (sign-off record run) | met |
-| Top and flat setup against release 1.1 | no more than 5 ps below +66.7 ps (top) and +63.6 ps (flat) | +76.1 ps top, +75.9 ps flat | 295b20d, release_1_2 (sign-off record run) | met |
-| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +75.9 ps (func, SS), hold +6.5 ps (mbist, FF) | de9d3c9, release_1_2 (`make flat-timing-top`) | met |
-| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 58.2 ps, input hold 26.0 ps, output setup 32.2 ps, output hold 15.2 ps | de9d3c9, release_1_2 (final checks) | met |
-| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (releases 1.1 and 1.2) | 27.0 ps at SS, 18.4 ps at FF | de9d3c9, release_1_2 (final checks) | 30 ps met; 25 ps met at FF, missed by 2.0 ps at SS |
-| Slice clock skew | at most 15 ps | 14.7 ps at SS, 9.2 ps at FF; register files 20.2 ps (SS) and 14.1 ps (FF) ahead of the flops' mean; insertion 205.2 ps (SS), 119.0 ps (FF) | de9d3c9, release_1_2 (final checks) | met |
-| Slice static IR drop | 1% of the 3% | 0.32% (release 1.1: 0.49%) | de9d3c9, release_1_2 | met |
-| Top static IR drop | 2% of the 3% | not measured on this layout: the release run's `ir` had not reported at landing | de9d3c9, release_1_2 | open |
-| Macro paths, setup slack with collars | at least 45 ps | 401.4 ps worst (mbist, into the macro) | de9d3c9, release_1_2 (final checks) | met |
-| Register file clock gate enables, setup slack | at least 45 ps in func and mbist at SS (release 1.2) | 488.2 ps worst (func); macro clock pin slew 43.9 ps at worst against the macro's 227 ps | de9d3c9, release_1_2 (final checks) | met |
-| SLVT share | at most 28% of cells | slice 0.2%, top 0.9% | de9d3c9, release_1_2 (final checks) | met |
-| Channels between slices | at most 12 um | 4.536 um | de9d3c9, release_1_2 (final checks) | met |
-| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | de9d3c9, release_1_2 | met |
-| Slice start utilization | 54% | 54.4% at the floorplan, 68.0% routed | de9d3c9, release_1_2 (final checks) | met |
-| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,931 to 1,932 (2.9% apart); all shift (`make scan-shift`) | de9d3c9, release_1_2 | met |
-| Slice cells | about 25,000 | 16,355 synthesized, 22,055 placed (release 1.1: 16,323 and 22,091) | de9d3c9, release_1_2 | below the estimate |
-| Top cells | about 16,000 | 21,609 synthesized; routed 33,254: 21,594 logic, 2,942 planned repeaters, 1,221 timing and electrical repair, 4,058 port buffers, 2,071 hold, 1,367 clock tree | 295b20d, release_1_2 | above the estimate |
-| Top bus repeaters and repair | at most the plan's total plus 10% (4,413) | 4,163 (2,942 planned, 1,221 stock) against a plan of 4,012 | 295b20d, release_1_2 | met |
+| Slice timing, all modes and corners | 0 ps or more | setup +75.1 ps, hold +5.5 ps (mbist, FF) | ef29827, release_1_2 | met |
+| Top timing, all modes and corners | 0 ps or more | at the flow's last routed stage on 765397f: setup +69.8 ps (SS), hold +9.7 ps (FF); sign-off on 295b20d's layout: +76.1 ps, +9.8 ps; sign-off of 765397f was running at landing | 765397f, release_1_2 (flow); 295b20d (sign-off record run) | met at the stage; sign-off open |
+| Top and flat setup against release 1.1 | no more than 5 ps below +66.7 ps (top) and +63.6 ps (flat) | +69.8 ps top (flow's last stage), +73.4 ps flat | 765397f, release_1_2 | met (top by the flow's timer; sign-off open) |
+| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +73.4 ps (func, SS), hold +6.5 ps (mbist, FF) | 765397f, release_1_2 (`make flat-timing-top`) | met |
+| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 56.6 ps, input hold 24.5 ps, output setup 31.2 ps, output hold 13.8 ps | 765397f, release_1_2 (final checks) | met |
+| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (releases 1.1 and 1.2) | 18.1 ps at SS, 17.8 ps at FF (27.0 and 18.4 ps before the routed change order, at 295b20d) | 765397f, release_1_2 (final checks) | met |
+| Slice clock skew | at most 15 ps | 14.7 ps at SS, 9.2 ps at FF; register files 20.2 ps (SS) and 14.1 ps (FF) ahead of the flops' mean; insertion 205.2 ps (SS), 119.0 ps (FF) | 765397f, release_1_2 (final checks) | met |
+| Slice static IR drop | 1% of the 3% | 0.32% (release 1.1: 0.49%) | ef29827, release_1_2 | met |
+| Top static IR drop | 2% of the 3% | 0.70% (VDD; VSS 0.64%) on the layout of ef29827 (release 1.1: 1.48%); 765397f's run had not reported at landing | ef29827, release_1_2 (sign-off `ir`) | met on ef29827; open on 765397f |
+| Macro paths, setup slack with collars | at least 45 ps | 401.4 ps worst (mbist, into the macro) | 765397f, release_1_2 (final checks) | met |
+| Register file clock gate enables, setup slack | at least 45 ps in func and mbist at SS (release 1.2) | 488.2 ps worst (func); macro clock pin slew 43.9 ps at worst against the macro's 227 ps | 765397f, release_1_2 (final checks) | met |
+| SLVT share | at most 28% of cells | slice 0.2%, top 1.3% | 765397f, release_1_2 (final checks) | met |
+| Channels between slices | at most 12 um | 4.536 um | 765397f, release_1_2 (final checks) | met |
+| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | 765397f, release_1_2 | met |
+| Slice start utilization | 54% | 54.4% at the floorplan, 68.0% routed | 765397f, release_1_2 (final checks) | met |
+| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,931 to 1,932 (2.9% apart); all shift (`make scan-shift`); the constraints time each scan output on its chain's end clock (final checks) | 765397f, release_1_2 | met |
+| Slice cells | about 25,000 | 16,355 synthesized, 22,055 placed (release 1.1: 16,323 and 22,091) | ef29827, release_1_2 | below the estimate |
+| Top cells | about 16,000 | routed 33,365: 21,602 logic, 2,942 planned repeaters, 1,181 timing and electrical repair, 4,058 port buffers, 2,207 hold, 1,374 clock tree, one lockup latch (`scripts/cell_classes.py`) | 765397f, release_1_2 | above the estimate |
+| Top bus repeaters and repair | at most the plan's total plus 10% (4,413) | 4,123 (2,942 planned, 1,181 stock) against a plan of 4,012 | 765397f, release_1_2 | met |
 | Top cell area | below release 1.0.1's 7,889 um2 | 6,505 um2 (release 1.1: 6,422) | 295b20d, release_1_2 (sign-off record run) (sign-off `placement`) | met |
-| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 29 of 30, the survivor a gate's test enable held high, which changes power alone (*lightship-axi verification*); 20 of 20 (2 more equivalent) | de9d3c9, release_1_2 | met |
-| Mutants, top | the same bars | 30 of 30, 20 of 20 (2 more equivalent) | de9d3c9, release_1_2 | met |
-| Line and branch coverage | the sign-off command's bar: 90% | top 99.81% and 99.54%, slice 99.73% and 99.70% | de9d3c9, release_1_2 | met |
-| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 12.0 ps (inputs, FF); slice -1.6 ps at `w_out_data[59]` (mbist, FF) in the router's timer, +5.5 ps in sign-off's | 295b20d, release_1_2 (`make handoff`) | met (files the same) |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25) | b38b15b, release_1_2 | met |
-| Sign-off, top | SIGNOFF PASS | fourth release run in progress at landing; passed so far: lock, size, structure, design, equiv, bench, rtl, coverage, gatesim, crossings, lvs, placement, mutants, drc, parasitics, electrical, slack, corners, power, grid | de9d3c9, release_1_2 | open |
+| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 29 of 30, the survivor a gate's test enable held high, which changes power alone (*lightship-axi verification*); 20 of 20 (2 more equivalent) | ef29827, release_1_2 | met |
+| Mutants, top | the same bars | 30 of 30, 20 of 20 (2 more equivalent) | ef29827, release_1_2 | met |
+| Line and branch coverage | the sign-off command's bar: 90% | top 99.81% and 99.54%, slice 99.73% and 99.70% | ef29827, release_1_2 | met |
+| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 12.6 ps (inputs, FF); slice -1.6 ps at `w_out_data[59]` (mbist, FF) in the router's timer, +5.5 ps in sign-off's | 765397f, release_1_2 (`make handoff`) | met (files the same) |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25) | ef29827, release_1_2 | met |
+| Sign-off, top | SIGNOFF PASS | at ef29827: every check up to `ir` passed but `constrained` (25 of 26: `scan_out[27]`); at 765397f: running at landing | ef29827 and 765397f, release_1_2 | open |
 
 ## Open items
 
@@ -93,23 +100,21 @@ command's bench check on the RTL of b2551fd and the bench of release 1.0.1.
   width and 37 at single width
   (*lightship-axi floorplan*, Clock trunks). `clk`'s feed still lies on an M6
   power pair and jogs (59 pieces); it adds latency, shared by every tap.
-- The top's `clk` skew is 27.0 ps at SS, 2.0 ps over the 25 ps that
-  releases 1.1 and 1.2 ask for (within the check's 30 ps); at FF it is
-  18.4 ps. The new slice's view carries 15 ps less clock insertion, and the
-  routed registers of the western taps came out 15 to 20 ps ahead of column
-  3's and the east end's; a buffer behind taps 0 and 1 answers most of it.
-  Each tap's routed mean still moves by up to 9 ps from one layout to the
-  next, and the builder's spread within a tap is 14 to 16 ps (*lightship-axi
-  floorplan*, Clock record). A routed change order that sizes each tap's
-  delay from the measured arrivals was not tried.
+- The top's `clk` skew rests on a routed change order that resizes the
+  cells driving the tap trees (*lightship-axi floorplan*, Clock record): the
+  routed spread before it moved from 27.0 to 29.6 ps at SS between two
+  layouts that differ in two scan ports' budgets, and the builder's spread
+  within a tap (14 to 16 ps) stays. The order sizes one cell a tap, so a
+  layout whose taps lie further apart than the nine sizes reach would stay
+  above 25 ps.
 - Hold is thin at the slice's `w_out_*` outputs: the slice's own margin is
   1.4 ps at FF (8.7 ps in release 1.1), and the router's timer reads
   `w_out_data[59]` at -1.6 ps in mbist at FF where the sign-off command
-  reads +5.5 ps at worst; the top's margin on the same pins is at least
-  15.2 ps. Flat hold is +6.5 ps (mbist, FF).
-- Global route is over the adjusted capacity by 489 tracks on 433 edges
-  (324 on 324 in release 1.1), all with free tracks; detailed routing is
-  clean.
+  reads +5.5 ps at worst; the top's output hold margin at the slices' pins
+  is at least 13.8 ps. Flat hold is +6.5 ps (mbist, FF).
+- Global route is over the adjusted capacity by 509 tracks on 444 edges
+  at the global route stage of 765397f (489 on 433 at 295b20d, 324 on 324
+  in release 1.1), all with free tracks; detailed routing is clean.
 - The bus plan's stage spacing counts neither the height between a launch
   repeater and the chain nor the branches to the slice pins (review finding
   DR-21): the worst transition on a planned net is 228 ps at SS
@@ -127,12 +132,12 @@ command's bench check on the RTL of b2551fd and the bench of release 1.0.1.
 - The slice's mutation check leaves one survivor: the test enable of one
   register file's write clock gate held high, which only clocks the macro
   in every cycle, a change of power that the locked bench cannot see.
-- The constraints time `scan_out[24]` as the scan output of the chain that
-  ends on `cfg_clk` flops, but stitching put those flops on chain 27 in this
-  layout. The two ports carry nothing outside shift, where both clocks come
-  from one waveform, and are listed as static crossings in func and mbist;
-  the constraints should take the port from the stitched chains. The top's
-  lockup latch is allowed by the pattern `scan_lockup_*` for the same reason.
+- The constraints name the top's chain that ends on `cfg_clk` flops
+  (`scan_out[27]`) by hand, while stitching picks it by location; the final
+  checks (scan outputs by clock) fail when the two disagree, which release
+  1.2's first top sign-off found as a `constrained` failure only after 2.7
+  hours. The top's lockup latch is allowed by the pattern `scan_lockup_*`
+  for the same reason.
 - The plain hand-off SDC carries each output's clock path credit as a number
   for that layout, mode and corner, so it must be written again with any new
   layout (`make handoff` does).
