@@ -891,13 +891,13 @@ low, and no chain ends on a synchronizer.
      - Flops
      - Clocks
      - ``scan_out``
-   * - 24
-     - 1,932
-     - 1,844 on ``clk``, the lockup latch, 88 on ``cfg_clk``
-     - true
-   * - 25 to 28
+   * - 24 to 26, 28
      - 1,932 each
      - ``clk``
+     - true
+   * - 27
+     - 1,932
+     - 1,844 on ``clk``, the lockup latch, 88 on ``cfg_clk``
      - true
    * - 29
      - 1,931
@@ -906,7 +906,11 @@ low, and no chain ends on a synchronizer.
 
 The slice chains hold 1,988 flops each, so the top's are 3% shorter, within
 the 10% allowed. ``make scan-chains-top`` traces the chains from the final
-DEF into ``scan_chains.txt``, the map handed to test.
+DEF into ``scan_chains.txt``, the map handed to test. Which chain takes the
+``cfg_clk`` flops follows the placement: chain 24 in release 1.1's layouts,
+chain 27 in release 1.2's (layout of 765397f). The constraints name that
+chain's scan output among those timed on ``cfg_clk``, and the final checks
+(scan outputs by clock) hold the list against the traced maps.
 
 Top power grid
 ~~~~~~~~~~~~~~
