@@ -99,7 +99,11 @@ again (top DEF ``6beb8ed9a1925a13``, the same as the working build's), and
 scan shift (30 of 30 chains), the gate-level BIST (32 of 32 macros, 1,289
 cycles) and its broken case, the four-state check (82 of 82), flat timing,
 the final checks and the repeater moves all passed. The top's sign-off with
-the release bars on that layout was running at landing, so release 1.2 is
+the release bars on that layout was running at landing, having passed
+lock, size, structure, design, equiv, bench, rtl, coverage, gatesim, placement, mutants, grid, crossings, parasitics, electrical, slack, corners and macros in its first 66 minutes with none failed; a separate run of
+``constrained`` and ``crossings`` on the working build of the same layout
+had passed ``crossings`` (8 of 8, without the static entry) and not yet
+reported ``constrained``. So release 1.2 is
 not signed off at the top, and the block's power, the top's sign-off
 slack and cell area and the top's IR drop on that layout are not yet
 measured; the block's power below is from the top's record run on 295b20d,

@@ -88,7 +88,7 @@ release 1.0.1.
 | Line and branch coverage | the sign-off command's bar: 90% | top 99.81% and 99.54%, slice 99.73% and 99.70% | ef29827, release_1_2 | met |
 | Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 12.6 ps (inputs, FF); slice -1.6 ps at `w_out_data[59]` (mbist, FF) in the router's timer, +5.5 ps in sign-off's | 765397f, release_1_2 (`make handoff`) | met (files the same) |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25) | ef29827, release_1_2 | met |
-| Sign-off, top | SIGNOFF PASS | at ef29827: every check up to `ir` passed but `constrained` (25 of 26: `scan_out[27]`); at 765397f: running at landing | ef29827 and 765397f, release_1_2 | open |
+| Sign-off, top | SIGNOFF PASS | at ef29827: every check up to `ir` passed but `constrained` (25 of 26: `scan_out[27]`); at 765397f, running at landing, passed so far: lock, size, structure, design, equiv, bench, rtl, coverage, gatesim, placement, mutants, grid, crossings, parasitics, electrical, slack, corners and macros, none failed | ef29827 and 765397f, release_1_2 | open |
 
 ## Open items
 
