@@ -65,6 +65,7 @@ module burst_splitter (
   logic       first_wrap_wide;
   logic [7:0] exclusive_limit;
   logic       exclusive;
+  logic       whole;
   logic [1:0] first_cap;
   logic [1:0] first_len_cap;
   logic [3:0] first_len;
@@ -84,11 +85,14 @@ module burst_splitter (
   assign exclusive_limit = 8'(8'd128 >> burst_size) - 8'd1;
   assign exclusive = burst_lock && (burst_len[7:4] == 4'd0) && (burst_len <= exclusive_limit);
 
+  // AXI4 forbids splitting a Non-modifiable burst of up to 16 beats
+  assign whole = exclusive || (!burst_cache[1] && (burst_len[7:4] == 4'd0));
+
   assign first_cap = cap_three({2'b00, first_boundary});
   assign first_len_cap = cap_three(burst_len);
-  assign first_len = exclusive ? burst_len[3:0] : {2'b00, (first_cap < first_len_cap) ? first_cap : first_len_cap};
-  assign first_final = exclusive || ((burst_len[7:2] == 6'd0) && (burst_len[1:0] <= first_cap));
-  assign first_burst = (exclusive && (first_fixed || first_wrap)) ? burst_type : (first_fixed ? BURST_FIXED : BURST_INCR);
+  assign first_len = whole ? burst_len[3:0] : {2'b00, (first_cap < first_len_cap) ? first_cap : first_len_cap};
+  assign first_final = whole || ((burst_len[7:2] == 6'd0) && (burst_len[1:0] <= first_cap));
+  assign first_burst = (whole && (first_fixed || first_wrap)) ? burst_type : (first_fixed ? BURST_FIXED : BURST_INCR);
 
   // NEXT SUBBURST
   // A subburst that ends short of four beats has reached its boundary, so
