@@ -160,10 +160,17 @@ module stall_monitor (
   // goto repetition, so instead of [->N] (Basic Assertions Examples Part-2,
   // "[->m]: goto (non-consecutive) repetition") the WLAST beat is checked at
   // every beat against the length at the head of the queue. VALID and WLAST
-  // hold until the handshake ("$stable: no change between two edges").
+  // hold until the handshake ("$stable: no change between two edges"). The
+  // masters are reset with the block and drop WVALID at the reset pin, which
+  // reaches this slice up to five edges later. A WVALID dropped without a
+  // handshake is therefore judged five edges on, and passes if the slice's
+  // reset came within them.
   a_w_accept_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) w_accept |-> w_valid);
-  a_w_valid_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) w_valid && !w_accept |=> w_valid);
-  a_w_last_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) w_valid && !w_accept |=> $stable(w_last));
+  a_w_valid_held: assert property (@(posedge clk) disable iff (1'b0)
+    ($past(rst_n, 6) === 1'b1) && ($past(rst_n, 5) === 1'b1) && $past(w_valid && !w_accept, 6) && !$past(w_valid, 5)
+      |-> !(rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)));
+  a_w_last_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(w_valid && !w_accept) && w_valid |-> $stable(w_last));
   a_w_last_position: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) w_accept && head_valid |-> w_last == (beat_count == head_len));
   a_burst_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> ahead == 8'd0);
 
