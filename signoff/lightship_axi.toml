@@ -730,11 +730,11 @@ reason = "ring reset pin into its synchronizer, asserted at once and released on
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_top_node.start_acknowledge", "u_ring_top_node.start_request", "u_ring_top_node.u_status_cdc.acknowledge", "u_ring_top_node.u_status_cdc.request"]
-reason = "four-phase request and acknowledge levels of the BIST start and the status word, each through sync_2ff"
+from = ["u_ring_top_node.start_acknowledge", "u_ring_top_node.start_request", "u_ring_top_node.u_status_cdc.acknowledge", "u_ring_top_node.u_status_cdc.request", "u_ring_top_node.u_status_cdc.beat"]
+reason = "four-phase request and acknowledge levels of the BIST start and the status word, and the status destination's beat toggle, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_top_node.u_status_cdc.held_word"]
 to = ["u_ring_top_node.u_status_cdc.dst_word"]
-reason = "the BIST status word is held from before the request rises until the acknowledge returns, and the ring side loads it only on the synchronized request"
+reason = "the BIST status word is held from before the request rises until the ring side has captured it, through a core reset too, and the ring side loads it only on the synchronized request"

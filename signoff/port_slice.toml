@@ -173,20 +173,20 @@ load_ff = 5.0
 # synchronizers, words held stable while their request is up, and the strap.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.refresh_request", "u_ring_node.ring_loaded", "u_ring_node.u_config_cdc.acknowledge", "u_ring_node.u_config_cdc.request", "u_ring_node.u_status_cdc.acknowledge", "u_ring_node.u_status_cdc.request"]
-reason = "four-phase request and acknowledge levels and the refresh and loaded levels, each through sync_2ff"
+from = ["u_ring_node.refresh_request", "u_ring_node.ring_loaded", "u_ring_node.u_config_cdc.acknowledge", "u_ring_node.u_config_cdc.request", "u_ring_node.u_status_cdc.acknowledge", "u_ring_node.u_status_cdc.request", "u_ring_node.u_config_cdc.beat", "u_ring_node.u_status_cdc.beat"]
+reason = "four-phase request and acknowledge levels, the destination beat toggles and the refresh and loaded levels, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_config_cdc.held_word"]
 to = ["u_ring_node.u_config_cdc.dst_word"]
-reason = "the configuration word is held from before the request rises until the acknowledge returns, and the core loads it only on the synchronized request"
+reason = "the configuration word is held from before the request rises until the core has captured it, through a ring reset too, and the core loads it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_status_cdc.held_word"]
 to = ["u_ring_node.u_status_cdc.dst_word"]
-reason = "the status word is held from before the request rises until the acknowledge returns, and the ring side loads it only on the synchronized request"
+reason = "the status word is held from before the request rises until the ring side has captured it, through a core reset too, and the ring side loads it only on the synchronized request"
 
 [[crossing]]
 scheme = "static"

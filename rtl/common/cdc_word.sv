@@ -22,11 +22,15 @@ module cdc_word #(
   logic             acknowledge;
   logic             acknowledge_sync;
   logic             capture;
+  logic             beat;
+  logic             beat_sync;
+  logic             beat_seen;
+  logic [2:0]       settle_count;   // destination edges still to see after a source reset
+  logic [1:0]       settled;
 
   // SOURCE SIDE
-  // The acknowledge synchronizer has no reset, so after a source reset it
-  // still shows the real destination state and no new word is launched
-  // while the destination may be capturing the previous one.
+  // The acknowledge and beat synchronizers have no reset, so after a source
+  // reset they still show the destination's own state.
   sync_2ff u_acknowledge_sync (
     .clk   (src_clk),
     .rst_n (1'b1),
@@ -34,7 +38,35 @@ module cdc_word #(
     .q     (acknowledge_sync)
   );
 
-  assign src_ready = !request && !acknowledge_sync;
+  // A source reset drops the request while the destination may still capture
+  // the held word, up to three of its edges later. No word is loaded until
+  // six destination edges after the reset, seen through the toggling beat,
+  // and two source edges more for the acknowledge to settle. Edges are
+  // counted, not source cycles, so this holds for either clock ratio.
+  sync_2ff u_beat_sync (
+    .clk   (src_clk),
+    .rst_n (1'b1),
+    .d     (beat),
+    .q     (beat_sync)
+  );
+
+  always_ff @(posedge src_clk) begin
+    beat_seen <= beat_sync;
+  end
+
+  always_ff @(posedge src_clk) begin
+    if (!src_rst_n) begin
+      settle_count <= 3'd6;
+      settled <= 2'b00;
+    end else begin
+      if (settle_count != 3'd0 && beat_sync != beat_seen) begin
+        settle_count <= settle_count - 3'd1;
+      end
+      settled <= {settled[0], settle_count == 3'd0};
+    end
+  end
+
+  assign src_ready = !request && !acknowledge_sync && settled[1];
   assign src_done = request && acknowledge_sync;
 
   always_ff @(posedge src_clk) begin
@@ -55,6 +87,14 @@ module cdc_word #(
   end
 
   // DESTINATION SIDE
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n) begin
+      beat <= 1'b0;
+    end else begin
+      beat <= !beat;
+    end
+  end
+
   sync_2ff u_request_sync (
     .clk   (dst_clk),
     .rst_n (dst_rst_n),
