@@ -90,7 +90,8 @@ leaves each reset, and what the refresh after it does, is given in
   port may issue from the 8th ``clk`` edge after ``rst_n`` rises. The masters
   may leave reset with ``rst_n`` or later. Their requests wait, since the
   slave ports keep AWREADY, WREADY and ARREADY low until the configuration
-  refresh is done, which takes at most 400 core cycles.
+  refresh is done, which takes at most 400 core cycles after the later of
+  the releases of ``rst_n`` and ``cfg_rst_n``.
 - The refresh after either reset runs on ``cfg_clk``, so ``cfg_clk`` must
   run whenever a reset is released. The slave ports stay closed until the
   refresh is done.
@@ -98,7 +99,8 @@ leaves each reset, and what the refresh after it does, is given in
   released in either order. A ring reset alone returns the configuration to
   its reset values while the core keeps running.
 - The ring leaves reset at the 4th ``cfg_clk`` edge after ``cfg_rst_n``
-  rises. No ring frame may be sent before then.
+  rises, and a frame may start with a byte sampled at that edge. No ring
+  frame may be sent before then.
 
 Configuration ring
 ------------------
@@ -232,7 +234,7 @@ What the SoC must provide
   held low in operation, and tester access to the 30 scan ports in each
   direction.
 - An AXI4 port of the memory NoC with 9-bit IDs, timed to the budgets above.
-  Reads keep full rate while the NoC takes up to about 19 cycles
+  Reads keep full rate while the NoC takes up to about 40 cycles
   (*lightship-axi plan*, section Round trip and table size).
 - Eight accelerator masters that keep the AXI4 rules that the block does not
   check (*lightship-axi interface*, section Slave ports).

@@ -43,24 +43,28 @@ included, enters and leaves reset in one cycle.
   after ``rst_n`` rises (K = 8). The master port may then issue new requests.
   The slave ports keep AWREADY, WREADY and ARREADY low until the configuration
   refresh below has loaded the core copy of every ring register, which takes
-  at most 400 ``clk`` cycles with ``cfg_clk`` running.
+  at most 400 ``clk`` cycles after the later of the two releases, with
+  ``cfg_clk`` running.
 * Minimum length: ``rst_n`` low for at least 4 ``clk`` cycles, and
   ``cfg_rst_n`` low for at least 4 ``cfg_clk`` cycles. Shorter pulses are
   caught by the synchronizers but are not supported.
 
-``cfg_rst_n`` is handled in the same way in the ring domain (it leaves reset
-at the 4th rising edge of ``cfg_clk`` after the pin rises). A ring reset
-returns every ring register to its reset value.
+``cfg_rst_n`` is handled in the same way in the ring domain. The ring leaves
+reset at the 4th rising edge of ``cfg_clk`` after the pin rises, and a frame
+may start with a byte sampled at that edge. A ring reset returns every ring
+register to its reset value.
 
 When either reset ends, each ring node sends all its registers to the core
 domain again (the refresh). The ring-side registers are the master copy, so
 a ring read always shows what the core enforces once the refresh is done.
 
-* Core reset alone: the regulation counters, tables and FIFOs are cleared;
-  the programmed configuration is kept on the ring side and reloaded.
+* Core reset alone: the regulation counters, tables, FIFOs and BIST results
+  are cleared. The programmed configuration is kept on the ring side and
+  reloaded.
 * Ring reset alone: the core keeps running and finishes outstanding
-  transfers; the configuration returns to reset values and is reloaded, and
-  new requests wait until then.
+  transfers. The slave ports close within three ``cfg_clk`` cycles of the
+  fall of ``cfg_rst_n``, the configuration returns to reset values and is
+  reloaded, and new requests wait until then.
 * A ring write during a core reset is taken by the ring side and reaches the
   core with the refresh.
 
@@ -132,14 +136,16 @@ an INCR burst may be unaligned, the others are aligned to the size.
 * A request whose address passes 2\ :sup:`40` wraps to 0.
 
 Every subburst of one burst is issued before any subburst of the next burst
-in the same direction of the same port, and subbursts leave in address order.
+in the same direction of the same port, and subbursts leave in the order of
+the burst's beats.
 
 A SIZE wider than the bus (5 to 7) is split by the same rules with
 ``2**size`` bytes a beat, and the exclusive limits are judged on those bytes
 too. An exclusive burst of SIZE 6 with more than two beats, or of SIZE 7 with
 more than one, is therefore split and sent with LOCK low. A SIZE 7 beat is
-wider than a line, so an INCR burst of SIZE 7 goes out as one-beat
-subbursts, of which only the first has a defined address.
+wider than a line, so an INCR or WRAP burst of SIZE 7 goes out as one-beat
+subbursts. Of these, and of a WRAP burst whose container is wider than 256
+bytes, only the first subburst has a defined address.
 
 Read responses
 ~~~~~~~~~~~~~~
@@ -147,7 +153,8 @@ Read responses
 R beats are returned in the order in which they arrive from the master port.
 The NoC keeps the order of responses with one ID, so the beats of one burst,
 and bursts with one ID, come back in order. Beats of bursts with different
-IDs may interleave at the slave port, as AXI4 allows; their order is free.
+IDs may interleave at the slave port, as AXI4 allows, in the order of their
+arrival at the master port.
 RID is the burst's ID, RRESP is the response of that beat as given by the NoC,
 and RLAST is high only on the last beat of the original burst.
 
@@ -202,17 +209,18 @@ refresh after either reset loads every register and so also starts a period.
 Write-stall monitor
 ~~~~~~~~~~~~~~~~~~~
 
-When CONTROL.monitor is set, the port watches write bursts in AW order. The
-current burst is the oldest one whose AW has been accepted and whose last W
-beat has not. From the cycle after its AW handshake up to its WLAST
-handshake, every cycle in which WVALID is low counts as a stall cycle of that
-burst. When a burst's stall cycles exceed STALL_LIMIT, the port sets
-STALL_STATUS.flag, stores the burst's ID in STALL_STATUS.id and adds one to
-STALL_STATUS.count (saturating at 255). Each burst is counted at most once.
-W beats sent ahead of their AW are not stall cycles of any burst. The
-monitor tracks up to eight accepted bursts whose data is not complete; a
-burst accepted while eight are tracked is not monitored. A refresh after
-either reset clears STALL_STATUS.
+The port watches write bursts in AW order. The current burst is the oldest
+one whose AW has been accepted and whose last W beat has not. From the cycle
+after its AW handshake up to its WLAST handshake, every cycle in which WVALID
+is low counts as a stall cycle of that burst. Stall cycles count only while
+CONTROL.monitor is set, against STALL_LIMIT as it stands in each cycle. When
+a burst's stall cycles exceed STALL_LIMIT, the port sets STALL_STATUS.flag,
+stores the burst's ID in STALL_STATUS.id and adds one to STALL_STATUS.count
+(saturating at 255). Each burst is counted at most once. W beats sent ahead
+of their AW are not stall cycles of any burst. The monitor tracks up to
+eight accepted bursts whose data is not complete; a burst accepted while
+eight are tracked is not monitored. A refresh after either reset clears
+STALL_STATUS.
 
 Master port
 -----------
@@ -236,6 +244,8 @@ LEN of 8 bits. Every output is driven from a register.
 * RREADY and BREADY are high whenever the core domain is out of reset.
 * Contention aside, the master port carries one AR, one AW, one R beat and one
   W beat per cycle.
+* One port alone issues at most three subbursts a direction in 10, 8, 6 or 5
+  cycles, for slices 0 and 4, 1 and 5, 2 and 6, and 3 and 7.
 
 Latency
 ~~~~~~~
@@ -307,10 +317,16 @@ Each node counts the bytes of a frame and returns to byte 0 after the fourth
 byte or after any cycle with valid low. A node that is not addressed passes
 the frame unchanged. The addressed node passes a write frame unchanged and
 writes the register; on a read it replaces bytes 2 and 3 with the register's
-value, taken from one sample of the register at byte 2. Unknown addresses
-read as 0 and ignore writes. A frame whose command has
-bits 6:4 set, or a node number above 8, is passed unchanged by every node.
-No frame may be sent while the ring is in reset.
+value, taken from one sample of the register at byte 2. Byte 2 is replaced
+also when the frame ends after it. Unknown addresses, and bits that the
+register tables below do not list, read as 0 and ignore writes. A frame
+whose command has bits 6:4 set, or a node number above 8, is passed
+unchanged by every node.
+
+A write reaches the core within 50 ``cfg_clk`` cycles of its frame's last
+byte at ``cfg_in``, unless a later write to the same slice or a reset follows
+within that time. A ring reset clears every byte in the ring, and no frame
+may be sent while the ring is in reset.
 
 Slice registers (node N = slice N)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -139,12 +139,15 @@ its subburst to its release. One beat a cycle needs as many beats in flight
 as the round trip is long. With ``OUTSTANDING`` entries of four beats each,
 the port holds full rate against a life of ``4 * OUTSTANDING`` cycles: 32
 cycles for the planned 8, and 64 for the 16 that the first synthesis set
-(*First synthesis and the table size* in the runs). For reads the life is the path to the master port
-(5 cycles from the slice output), the NoC's latency and the R path back (8
-cycles), so the NoC may take up to about 19 cycles. For writes the life also
-holds the W release loop and, for a final subburst, the return of the merged
-B. The read buffer of 64 beats holds sixteen 4-beat reservations, which is
-why ``OUTSTANDING`` stops at 16.
+(*First synthesis and the table size* in the runs). For reads the life is
+the path to the master port (5 cycles from the slice output), the NoC's
+latency, the R path back (8 cycles) and the three beats after the first,
+because the entry is released by the last beat. A life of 64 cycles then
+leaves about 48 cycles to the NoC, so with some margin the NoC may take up
+to about 40 cycles. For writes the life also holds the W release loop and,
+for a final subburst, the return of the merged B. The read buffer of 64
+beats holds sixteen 4-beat reservations, which is why ``OUTSTANDING`` stops
+at 16.
 
 Latency
 ~~~~~~~

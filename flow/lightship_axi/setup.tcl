@@ -47,10 +47,10 @@ set port_buffer BUFx2_ASAP7_75t_L
 set case_ports {test_mode scan_en mbist_en}
 
 # BUS REPEATERS
-# The bus plan (floorplan note, Spine buses): a BUFx4f at most every 150 um
-# of a bus, and one beside each weaker driver that reaches further than
-# 90 um; they stand at least 2.7 um inside the spine's edges, and the buses
-# keep to M4 to M7.
+# The bus plan (*lightship-axi floorplan*, Spine buses) puts a BUFx4f at
+# most every 130 um of a bus and one beside each weaker driver that reaches
+# further than 70 um. The repeaters stand at least 2.7 um inside the spine's
+# edges, and the buses keep to M4 to M7.
 set repeater_cell BUFx4f_ASAP7_75t_L
 set repeater_stage 130.0
 set repeater_edge 2.7

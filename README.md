@@ -122,10 +122,13 @@ release 1.0.1.
   at (207 ps in release 1.1).
 - The slice's `w_out_*` pins stand at its west end, beside the write FIFO,
   so the top's W path crosses a slice's width and the W budget is 600 ps.
-- The RTL sends the subbursts of a SIZE 7 INCR burst (wider than the bus)
-  64 bytes apart, where the beat size gives 128. The specification leaves
-  those addresses undefined (*lightship-axi interface*, Bursts and
-  subbursts), and the bench does not compare them.
+- For a SIZE wider than the bus the RTL steps subburst addresses by at most
+  a line and wraps them within 256 bytes. The subbursts of a SIZE 7 INCR or
+  WRAP burst therefore step by 64 bytes, where the beat size gives 128, and
+  a WRAP burst whose container is wider than 256 bytes (SIZE 5 with 16
+  beats, SIZE 6 with 8 or 16, SIZE 7 with 4 or more) wraps short of it. The
+  specification leaves those addresses undefined (*lightship-axi
+  interface*, Bursts and subbursts), and the bench does not compare them.
 - The protocol checkers' port lists repeat the RTL's, and the broken case of
   the gate-level BIST run uses a copy of the register file model with one
   stuck cell.
