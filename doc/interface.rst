@@ -113,10 +113,12 @@ under Bursts and subbursts.
 Bursts and subbursts
 ~~~~~~~~~~~~~~~~~~~~
 
-Every burst is split into subbursts that the master port issues as separate
-AXI4 bursts. A subburst has at most four beats and never crosses a 64-byte
-line. Beats of ``2**size`` bytes follow AXI4 address rules: the first beat of
-an INCR burst may be unaligned, the others are aligned to the size.
+Every burst leaves the master port as one or more subbursts, each issued as a
+separate AXI4 burst. A subburst has at most four beats and never crosses a
+64-byte line, except where a burst is not split (below) and leaves as one
+subburst of up to 16 beats. Beats of ``2**size`` bytes follow AXI4 address
+rules: the first beat of an INCR burst may be unaligned, the others are
+aligned to the size.
 
 * INCR: the subburst ends at the earliest of four beats, the end of a
   64-byte line, or the end of the burst. Each subburst is INCR, starting at
@@ -126,26 +128,33 @@ an INCR burst may be unaligned, the others are aligned to the size.
   ends where the address wraps to the start of the wrap container. Each
   subburst is sent as INCR.
 * FIXED: subbursts of at most four beats, each FIXED at the burst's address.
-* Burst type 3 (reserved) is treated as INCR, also for an unsplit exclusive.
-* Exclusive bursts (LOCK high) that are at most 16 beats and at most 128
-  bytes are never split: one request with the burst's own address, length and
-  type. An exclusive burst beyond those limits is not a legal exclusive; it is
-  split as a normal burst and its LOCK is sent low.
-* ID, SIZE, CACHE, PROT and QOS are copied to every subburst. LOCK is copied
-  to unsplit exclusives and is low otherwise.
+* An exclusive burst (LOCK high) of at most 16 beats and at most 128 bytes
+  is a legal exclusive and is not split. An exclusive burst beyond those
+  limits is treated as a normal burst with LOCK low.
+* A Non-modifiable burst (CACHE[1] low) of at most 16 beats is not split
+  either, whatever its size in bytes, because AXI4 forbids splitting it
+  (*AMBA AXI and ACE Protocol Specification*, A4.3.1). A longer one is split
+  by the rules above.
+* A burst that is not split is one request with the burst's own address, LEN
+  and type.
+* Burst type 3 (reserved) is treated as INCR, also when the burst is not
+  split.
+* ID, SIZE, CACHE, PROT and QOS are copied to every subburst. LOCK is high on
+  a legal exclusive and low otherwise.
 * A request whose address passes 2\ :sup:`40` wraps to 0.
 
 Every subburst of one burst is issued before any subburst of the next burst
 in the same direction of the same port, and subbursts leave in the order of
 the burst's beats.
 
-A SIZE wider than the bus (5 to 7) is split by the same rules with
-``2**size`` bytes a beat, and the exclusive limits are judged on those bytes
-too. An exclusive burst of SIZE 6 with more than two beats, or of SIZE 7 with
-more than one, is therefore split and sent with LOCK low. A SIZE 7 beat is
-wider than a line, so an INCR or WRAP burst of SIZE 7 goes out as one-beat
-subbursts. Of these, and of a WRAP burst whose container is wider than 256
-bytes, only the first subburst has a defined address.
+A SIZE wider than the bus (5 to 7) follows the same rules with ``2**size``
+bytes a beat, and the exclusive limits are judged on those bytes too. An
+exclusive burst of SIZE 6 with more than two beats, or of SIZE 7 with more
+than one, is therefore not a legal exclusive and is sent with LOCK low. A
+SIZE 7 beat is wider than a line, so an INCR or WRAP burst of SIZE 7 that is
+split goes out as one-beat subbursts. Of these, and of a split WRAP burst
+whose container is wider than 256 bytes, only the first subburst has a
+defined address.
 
 Read responses
 ~~~~~~~~~~~~~~
@@ -164,7 +173,7 @@ Write responses
 One B is returned for every write burst, after the B of its last subburst has
 arrived. BRESP is DECERR if any subburst returned DECERR, else SLVERR if any
 returned SLVERR, else the response of the last subburst (OKAY, or EXOKAY for
-an unsplit exclusive). B responses with one ID are returned in order; the
+a legal exclusive). B responses with one ID are returned in order; the
 order between IDs is free.
 
 Write data
@@ -230,8 +239,9 @@ LEN of 8 bits. Every output is driven from a register.
 
 * IDs: ``m_axi_arid = {N[2:0], s_arid[5:0]}`` for port N, and the same for AW.
   R and B beats are routed back by the upper three ID bits.
-* LEN is at most 3, except for an unsplit exclusive (at most 15), so
-  ``m_axi_awlen[7:4]`` and ``m_axi_arlen[7:4]`` are always 0.
+* LEN is at most 3, except for an unsplit exclusive or Non-modifiable burst
+  (at most 15), so ``m_axi_awlen[7:4]`` and ``m_axi_arlen[7:4]`` are always
+  0.
 * AR and AW requests from different ports are granted by two round-robin
   arbiters, one request per cycle each. The port granted last gets the lowest
   priority next; after reset port 0 has the highest. A port that keeps

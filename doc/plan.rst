@@ -16,11 +16,14 @@ Data flow
 
 A request enters its slice at the slave port, is counted by the budget unit,
 and is split by the burst equalizer into subbursts of at most four beats that
-never cross a 64-byte line. Subbursts leave the slice on the spine side as
-credit-based requests. In the top they pass up to three spine stations to the
-east end, where one round-robin arbiter per direction grants one request a
-cycle to the master port. The eastern column has no station, so its requests
-pass a register of their own at the east end before the arbiters.
+never cross a 64-byte line. A legal exclusive or a Non-modifiable burst of up
+to 16 beats is not split and leaves as one subburst (*lightship-axi
+interface*, Bursts and subbursts). Subbursts leave the slice on the spine
+side as credit-based requests. In the top they pass up to three spine
+stations to the east end, where one round-robin arbiter per direction grants
+one request a cycle to the master port. The eastern column has no station, so
+its requests pass a register of their own at the east end before the
+arbiters.
 
 Write data waits in the slice's 64-beat write buffer. A write subburst is
 offered only once all its beats are buffered, so a slow master never holds

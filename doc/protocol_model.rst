@@ -43,7 +43,7 @@ DECERR (EXOKAY as well for an exclusive).
      - unbounded
    * - burst shapes
      - 1 beat; 3 subbursts of 1, 2 and 1 beats; unsplit exclusive of 3 beats
-     - subbursts of up to 4 beats, exclusives up to 16 beats
+     - subbursts of up to 4 beats; legal exclusives and Non-modifiable bursts up to 16 beats, unsplit
    * - table entries per port and direction
      - 2
      - ``OUTSTANDING`` (8)

@@ -1,4 +1,4 @@
-// Splits AXI4 bursts into subbursts of at most four beats within a 64-byte line.
+// Splits AXI4 bursts into line-bounded subbursts of up to four beats, keeping legal exclusive and Non-modifiable ones whole.
 module burst_splitter (
   input  logic        clk,
   input  logic        rst_n,
