@@ -730,8 +730,8 @@ reason = "ring reset pin into its synchronizer, asserted at once and released on
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_top_node.start_acknowledge", "u_ring_top_node.start_request", "u_ring_top_node.u_status_cdc.acknowledge", "u_ring_top_node.u_status_cdc.request", "u_ring_top_node.u_status_cdc.beat"]
-reason = "four-phase request and acknowledge levels of the BIST start and the status word, and the status destination's beat toggle, each through sync_2ff"
+from = ["u_ring_top_node.start_acknowledge", "u_ring_top_node.start_request", "u_ring_top_node.u_status_cdc.acknowledge", "u_ring_top_node.u_status_cdc.request", "u_ring_top_node.u_status_cdc.ping", "u_ring_top_node.u_status_cdc.echo"]
+reason = "four-phase request and acknowledge levels of the BIST start and the status word, and the status word's settling ping and echo, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"

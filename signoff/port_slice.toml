@@ -173,8 +173,8 @@ load_ff = 5.0
 # synchronizers, words held stable while their request is up, and the strap.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.refresh_request", "u_ring_node.ring_loaded", "u_ring_node.u_config_cdc.acknowledge", "u_ring_node.u_config_cdc.request", "u_ring_node.u_status_cdc.acknowledge", "u_ring_node.u_status_cdc.request", "u_ring_node.u_config_cdc.beat", "u_ring_node.u_status_cdc.beat"]
-reason = "four-phase request and acknowledge levels, the destination beat toggles and the refresh and loaded levels, each through sync_2ff"
+from = ["u_ring_node.refresh_request", "u_ring_node.ring_loaded", "u_ring_node.u_config_cdc.acknowledge", "u_ring_node.u_config_cdc.request", "u_ring_node.u_status_cdc.acknowledge", "u_ring_node.u_status_cdc.request", "u_ring_node.u_config_cdc.ping", "u_ring_node.u_config_cdc.echo", "u_ring_node.u_status_cdc.ping", "u_ring_node.u_status_cdc.echo"]
+reason = "four-phase request and acknowledge levels, the settling ping and echo and the refresh and loaded levels, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"

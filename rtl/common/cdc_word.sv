@@ -22,14 +22,15 @@ module cdc_word #(
   logic             acknowledge;
   logic             acknowledge_sync;
   logic             capture;
-  logic             beat;
-  logic             beat_sync;
-  logic             beat_seen;
-  logic [2:0]       settle_count;   // destination edges still to see after a source reset
+  logic             ping;
+  logic             ping_sync;
+  logic             echo;
+  logic             echo_sync;
+  logic [1:0]       settle_count;   // round trips still to make after a source reset
   logic [1:0]       settled;
 
   // SOURCE SIDE
-  // The acknowledge and beat synchronizers have no reset, so after a source
+  // The acknowledge and echo synchronizers have no reset, so after a source
   // reset they still show the destination's own state.
   sync_2ff u_acknowledge_sync (
     .clk   (src_clk),
@@ -40,29 +41,29 @@ module cdc_word #(
 
   // A source reset drops the request while the destination may still capture
   // the held word, up to three of its edges later. No word is loaded until
-  // six destination edges after the reset, seen through the toggling beat,
-  // and two source edges more for the acknowledge to settle. Edges are
-  // counted, not source cycles, so this holds for either clock ratio.
-  sync_2ff u_beat_sync (
+  // the ping has made two round trips through the destination after the
+  // reset, at least six of its edges, and the acknowledge has had two source
+  // edges to settle. The ping rests low, so its first toggle passes at once
+  // and is not counted. A handshake, not a count of cycles or sampled toggles,
+  // holds for any ratio of the two clocks.
+  sync_2ff u_echo_sync (
     .clk   (src_clk),
     .rst_n (1'b1),
-    .d     (beat),
-    .q     (beat_sync)
+    .d     (echo),
+    .q     (echo_sync)
   );
 
   always_ff @(posedge src_clk) begin
-    beat_seen <= beat_sync;
-  end
-
-  always_ff @(posedge src_clk) begin
     if (!src_rst_n) begin
-      settle_count <= 3'd6;
+      ping <= 1'b0;
+      settle_count <= 2'd2;
       settled <= 2'b00;
     end else begin
-      if (settle_count != 3'd0 && beat_sync != beat_seen) begin
-        settle_count <= settle_count - 3'd1;
+      if (settle_count != 2'd0 && echo_sync == ping) begin
+        ping <= !ping;
+        settle_count <= settle_count - 2'd1;
       end
-      settled <= {settled[0], settle_count == 3'd0};
+      settled <= {settled[0], settle_count == 2'd0 && echo_sync == ping};
     end
   end
 
@@ -87,11 +88,18 @@ module cdc_word #(
   end
 
   // DESTINATION SIDE
+  sync_2ff u_ping_sync (
+    .clk   (dst_clk),
+    .rst_n (dst_rst_n),
+    .d     (ping),
+    .q     (ping_sync)
+  );
+
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
-      beat <= 1'b0;
+      echo <= 1'b0;
     end else begin
-      beat <= !beat;
+      echo <= ping_sync;
     end
   end
 
