@@ -27,6 +27,7 @@ $(STAMPS)/%.sha: % FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 include tools/equiv.mk
+include tools/cdc.mk
 
 .PHONY: all synth-slice synth-top floorplan-slice place-slice clock-slice route-slice final-slice gds-slice views-slice abstract-slice scan-chains-slice equiv-slice early-slice check-floorplan check-floorplan-bad ci-flow picture-slice picture-routed-slice clean
 
