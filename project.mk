@@ -29,6 +29,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) ABSTRACT_STAGE=5_detail early-top-synth
 	$(MAKE) xcheck
+	$(MAKE) cdc-word
 	$(MAKE) sva
 	$(MAKE) sva-bad
 	$(MAKE) pin-order-bad
