@@ -23,8 +23,9 @@ The bench checks the following in every run:
 
 * Each AR and AW handshake at the master port against the next expected
   subburst of its port, in order, field by field. The address is skipped
-  only where *Bursts and subbursts* leaves it undefined (SIZE 7 subbursts
-  after the first).
+  only where *Bursts and subbursts* leaves it undefined (the subbursts after
+  the first of a split SIZE 7 burst or of a split WRAP whose container is
+  wider than 256 bytes).
 * Each W beat at the master port against the next beat accepted at its slave
   port, in the order of the AW requests on the master port, with WLAST only on
   the last beat of each subburst. An AW may be offered only once all beats of
@@ -61,8 +62,16 @@ Stimulus comes from a private random generator seeded by ``+seed`` (default
 1), so a run repeats exactly in any simulator and from any start state. No
 output is judged before the first reset has acted. The masters and the NoC
 model are reset with ``rst_n`` and drop every transfer in flight. By default
-they hold their outputs until the block has entered reset; the last phase of
-the ``resets`` run lowers VALID at the pin instead.
+they hold their outputs until the block has entered reset; the later phases of
+the ``resets`` run lower VALID at the pin instead.
+
+Random bursts carry a random legal AxCACHE. It is Non-modifiable (0000 or
+0001) in about a third of them, so that FIXED, INCR and WRAP bursts of that
+kind appear in every run with random traffic but ``workload``. AxCACHE
+comes from a generator of its own, and the other fields of the random bursts
+are drawn as before. The ``workload`` run keeps AxCACHE at 0011, so that it
+measures the rate on Modifiable traffic, unless ``+random_cache`` is given.
+With it, the write rate falls below 17.6 GB/s (see *Runs*).
 
 Runs
 ----
@@ -85,7 +94,10 @@ at a time on 99b22a2 with the start checks of *Mutants* added).
        4-beat bursts, the rest INCR, WRAP and FIXED of other lengths and
        sizes). The NoC accepts AR, AW and W in every cycle and returns R back
        to back. The rate is measured over a window of up to 3,000 cycles in
-       which every port still has work queued.
+       which every port still has work queued. AxCACHE is 0011. With
+       ``+random_cache`` (a third Non-modifiable, those of up to 16 beats
+       unsplit) writes reach 17.549, 17.578, 17.537 and 17.567 GB/s for seeds
+       1 to 4 and reads 17.602 (``make sva`` with those runs, RTL of 5770934).
      - ``read_gbytes_per_s``, ``write_gbytes_per_s``
      - DR-02 (full-rate reads)
    * - ``latency``
@@ -145,19 +157,24 @@ at a time on 99b22a2 with the start checks of *Mutants* added).
      -
      -
    * - ``bursts``
-     - Beat by beat at the master port: full-width INCR of 1 to 16 beats at
+     - First, once the ports are open after reset, three Non-modifiable
+       bursts (see *Non-modifiable bursts*). Then, beat by beat at the master
+       port: full-width INCR of 1 to 16 beats at
        every line offset, 64-beat aligned and unaligned and 256-beat bursts,
        narrow unaligned INCR, WRAP of 2, 4, 8 and 16 beats at every size,
        FIXED, bursts that end at a 4 KB boundary or at the top of the address
-       space, the reserved burst type, exclusives of 1 to 16 beats (unsplit,
-       LOCK kept, EXOKAY) and ones too large (split, LOCK low), one ID
+       space, the reserved burst type, Non-modifiable bursts of every type
+       (the reserved one included) of up to 16 beats and longer, exclusives
+       of 1 to 16 beats (unsplit, LOCK kept, EXOKAY) and ones too large
+       (split, LOCK low, or whole with LOCK low when Non-modifiable), one ID
        throughout on one port. The NoC returns SLVERR and DECERR on about 10%
        of R beats and B, interleaves IDs and stalls every channel. Then both
        counterexamples of the protocol models as directed writes (see
        below), and errors carried while other writes are in flight, on port
        0 also an error in the first of sixteen waiting writes. Last,
        exclusive INCR reads and writes of SIZE 5, 6 and 7 on port 0 on either
-       side of the exclusive limits (see *Mutants*).
+       side of the exclusive limits (see *Mutants*), and Non-modifiable ones
+       of SIZE 6 and 7, which leave whole.
      -
      - DR-01, DR-04, DR-12; protocol model counterexamples 1 and 2
    * - ``stalls``
@@ -175,8 +192,9 @@ at a time on 99b22a2 with the start checks of *Mutants* added).
        after), both resets together, and a ring write during a core reset.
        Every reset is at its minimum length at a random point in the cycle,
        and after each one an access is presented in the first cycle and must
-       be accepted within 400 cycles of the release. The last phase resets
-       the masters at the pin.
+       be accepted within 400 cycles of the release. Then the masters are
+       reset at the pin, first in mid-traffic and then twice while waiting
+       on AW, W and AR (see *Reset with stalled masters*).
      -
      - DR-06, DR-07, DR-14
    * - ``reset_sweep``
@@ -202,6 +220,66 @@ at a time on 99b22a2 with the start checks of *Mutants* added).
      - The ``stalls`` run with another seed.
      -
      - DR-05
+
+Non-modifiable bursts
+---------------------
+
+AXI4 forbids splitting a Non-modifiable burst of up to 16 beats. The
+``bursts`` run starts with three such bursts, the first traffic once the
+ports are open after reset, with the NoC in order and without errors. The
+requests expected at the master port are written out in the test rather than
+taken from the reference model, and every field is compared (LOCK and PROT
+0, QOS equal to the ID).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Burst at the slave port
+     - Expected at the master port
+   * - 1
+     - AR, ID 6, 0x0a00001030, LEN 3, SIZE 4, WRAP, CACHE 0001
+     - one AR, ID 0x046, 0x0a00001030, LEN 3, WRAP
+   * - 0
+     - AR, ID 5, 0x0a00000000, LEN 7, SIZE 4, INCR, CACHE 0000
+     - one AR, ID 0x005, 0x0a00000000, LEN 7, INCR
+   * - 2
+     - AW, ID 7, 0x0a00002000, LEN 7, SIZE 4, INCR, CACHE 0000, and its
+       eight W beats
+     - one AW, ID 0x087, 0x0a00002000, LEN 7, INCR, and eight W beats with
+       WLAST on the eighth alone
+
+The agents check the read data, RLAST and the responses as in every run,
+and each of the three bursts must have completed with OKAY.
+
+Reset with stalled masters
+--------------------------
+
+The masters are reset with ``rst_n`` (*lightship-axi integration notes*,
+Resets), and an AXI4 master drives VALID low during reset. A VALID can
+therefore fall without its handshake between the fall of ``rst_n`` and the
+6th edge after it, when the core enters reset. For this the agents have an
+option, set only in this step: from the fall of ``rst_n`` they drive AWVALID,
+WVALID, ARVALID and WLAST low at once, until the core is out of reset.
+
+The step ends the ``resets`` run and has two rounds. Every port is
+programmed with READ_BUDGET and WRITE_BUDGET 0 and regulation on, so its AR
+and AW wait with READY low. Each even port presents a 256-beat INCR write
+whose W beats lead its AW, and WREADY falls once the write buffer is full.
+The block must have taken at least 64 beats by then. Each odd port then
+presents a write one beat longer than its even neighbour took, so that the
+beat left waiting carries WLAST. With all eight ports waiting on AW, W and AR,
+``rst_n`` falls at a random point in a cycle. The round fails if a port was
+not waiting at the fall or still drives a VALID 5% of a period later. The
+budgets and CONTROL are written back to their reset values during the reset,
+and after the release every port must take an access within 400 cycles. In
+the first round the masters hold their other outputs until the block is in
+reset, and in the second they lower them at the first edge.
+
+The drops are judged by the RTL's own assertions, which both builds
+evaluate (``a_w_valid_held`` and ``a_w_last_held`` of the stall monitor),
+and by the checkers' ``a_*_kept``. Outside the harness, this step is where
+``a_w_kept`` meets a dropped WVALID.
 
 Protocol model counterexamples
 ------------------------------
@@ -569,8 +647,6 @@ case must end with none. All 20 cases pass, in about 1 s.
 
 The checkers do not cover the following:
 
-* A VALID dropped at a reset was seen on AW and AR in the ``resets`` run, but
-  never on W, so ``a_w_kept`` has passed only in the harness.
 * The flag branch of ``a_stall_flag`` runs only in ``regulation``. Bursts
   accepted with eight or more outstanding, and bursts whose W data ended
   before or with their AW, are not checked by it.
@@ -967,7 +1043,8 @@ The exclusive limit differs only for SIZE 6 and 7, which are wider than the
 bus and whose data and responses are undefined. *Bursts and subbursts* now
 states how such bursts are split: by the same rules with ``2**size`` bytes a
 beat, the exclusive limits included, so an exclusive of SIZE 6 with more
-than two beats or of SIZE 7 with more than one is split with LOCK low. The
+than two beats or of SIZE 7 with more than one loses LOCK and is split
+unless it is Non-modifiable. The
 reference model already judged the limits in bytes. The RTL sends the
 subbursts of a SIZE 7 INCR burst 64 bytes apart, where the beat size gives
 128 (``0x1000506040`` where ``0x1000506080`` was predicted, in a run before
@@ -975,7 +1052,7 @@ the statement), so the specification leaves those addresses undefined and
 the NoC model does not compare them. The agents skip the data, RRESP and
 BRESP of such bursts. The NoC model's length and line properties hold,
 since a split subburst stays within a line or has one beat and an unsplit
-one has LOCK high. With the checkers of ``tb/sva`` bound, ``make sva``
+one has LOCK high or is Non-modifiable. With the checkers of ``tb/sva`` bound, ``make sva``
 passed in every run and ``make sva-bad`` in every case.
 
 The existing test of entry 14 put the error in the sixteenth write, which
@@ -1080,7 +1157,10 @@ The plusargs are ``+test=workload``, ``+test=latency``, ``+test=mbist``,
 ``+test=resets``, ``+test=reset_sweep``, ``+test=roundtrip``,
 ``+test=singlebeat`` and ``+test=stalls +seed=2``. ``+trace`` prints the
 reset and release cycles, and ``+max_errors=N`` lets a run go on past ten
-failures.
+failures. ``+test=non_modifiable`` and ``+test=reset_drop`` run the first
+step of ``bursts`` and the last step of ``resets`` alone. They are not in
+the design description's list, which holds the twelve runs that the
+sign-off command allows.
 
 Readings of the specification
 -----------------------------
