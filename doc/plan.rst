@@ -243,9 +243,13 @@ insertion delay that the slice's timing views give, so that flat timing
 matches. ``cfg_clk`` follows the same route and is not balanced to ``clk``.
 
 The ring and the core meet only in the ring nodes. Configuration reaches the
-core through a held word qualified by a synchronized toggle, and status
-returns the same way. These crossings are bounded by a maximum delay of one
-core period in the constraints.
+core through a held word qualified by a four-phase request and acknowledge,
+and status returns the same way. The word is held from the request until
+the destination has captured it. After a source reset no word is loaded
+until a ping has made two round trips through the destination, so a reset
+cannot change a word that is being captured, at any ratio of the clocks.
+These crossings are bounded by a maximum delay of one core period in the
+constraints.
 
 Register file clocks
 ~~~~~~~~~~~~~~~~~~~~
@@ -429,8 +433,8 @@ modes were made on this RTL. From there on, an RTL change needs a reason from
 a sign-off report, a review finding or a failing test, named in its commit
 and in a run record.
 
-Three changes have been made since, and the RTL is now frozen at commit
-b2551fd.
+Six changes have been made since, and the RTL is now frozen at commit
+5770934.
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +468,24 @@ b2551fd.
        cause*) gave 39.79 mW a slice, of which 23.67 mW were the register
        files' eight clock pins, charged on every edge while the ports were
        enabled in about 12% of the cycles (see Power).
+   * - A Non-modifiable burst (AxCACHE[1] low) of up to 16 beats leaves as
+       one subburst with its own address, LEN and type, as a legal exclusive
+       does (commit 8814b47).
+     - The ``bursts`` run's first step, three Non-modifiable requests, fails
+       on b2551fd: a 4-beat WRAP read at 0x0a00001030 leaves as two INCR
+       requests, where AXI4 forbids splitting it (*AMBA AXI and ACE Protocol
+       Specification*, A4.3.1).
+   * - The stall monitor's WVALID and WLAST hold assertions allow a WVALID
+       that a master drops at the reset pin until the slice's reset arrives
+       (commit ecdd26a).
+     - The ``resets`` run's last step, masters dropping VALID at the fall of
+       ``rst_n`` while waiting, stops on ``a_w_valid_held`` on b2551fd.
+   * - After a source reset, the held-word crossing loads no word until a
+       ping has made two round trips through the destination (commits
+       434b2f5 and 5770934).
+     - The crossing's unit test (``make cdc-word``) fails on b2551fd: a
+       source reset let ``held_word`` reload while the destination could
+       still capture it.
 
 The register adds a cycle to the eastern column's requests and none to its
 credits. The column's credit loop grows from four cycles to five, which its
