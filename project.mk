@@ -53,6 +53,6 @@ handoff: gds-slice abstract-slice scan-chains-slice gds-top scan-chains-top hand
 
 signoff: handoff
 	status=0; \
-	for target in signoff-slice signoff-top scan-shift bist-gate bist-gate-bad xcheck flat-timing-top final-checks repeater-moves-top register-file-power; do \
+	for target in signoff-slice signoff-top scan-shift bist-gate bist-gate-bad xcheck flat-timing-top flat-timing-bad final-checks repeater-moves-top register-file-power; do \
 	  $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status

@@ -48,6 +48,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins -of_objects [all_regis
 source constraints/derates.sdc
 
 # REGISTER FILES
-# The register file has a typical view only, so it gets twice the cells' margin.
+# The register file has a typical view only, so it gets twice the cells' margin
+# and 10% on its setup and hold times. A hold check is timed on the early path,
+# so the larger hold time is given as an early factor above one.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]

@@ -115,11 +115,23 @@ runs/lightship_axi_routed.png: $(TOP)/9_final.odb $(call content,flow/lightship_
 
 # FLAT TIMING
 # Both levels at once, each slice copy with its own parasitics, in every mode;
-# it fails on any missed check.
+# it fails on any missed check or unannotated net.
 SLICE_SPEF ?= $(SLICE)/9_final.spef
+FLAT_ENV = THREADS=$(THREADS) TOP_NETLIST=$(TOP)/9_final.v TOP_SPEF=$(TOP)/9_final.spef SLICE_NETLIST=$(SLICE)/9_final.v
 flat-timing-top: $(TOP)/9_final.odb flow/lightship_axi/flat_timing.tcl
 	status=0; for mode in func mbist shift; do \
-	  MODE=$$mode TOP_NETLIST=$(TOP)/9_final.v TOP_SPEF=$(TOP)/9_final.spef SLICE_NETLIST=$(SLICE)/9_final.v \
-	    SLICE_SPEF=$(SLICE_SPEF) $(PNR) flow/lightship_axi/flat_timing.tcl > $(TOP)/flat_$$mode.log 2>&1 \
-	    || { grep -h "^flat" $(TOP)/flat_$$mode.log; tail -3 $(TOP)/flat_$$mode.log; status=1; }; \
+	  MODE=$$mode $(FLAT_ENV) SLICE_SPEF=$(SLICE_SPEF) $(PNR) flow/lightship_axi/flat_timing.tcl > $(TOP)/flat_$$mode.log 2>&1; \
+	  code=$$?; grep -h "^flat" $(TOP)/flat_$$mode.log; \
+	  if [ $$code != 0 ]; then tail -3 $(TOP)/flat_$$mode.log; status=1; fi; \
 	done; exit $$status
+
+# The slice's parasitics with one inner net renamed must fail the annotation.
+.PHONY: flat-timing-bad
+FLAT_BAD := $(TOP)/flat_bad
+flat-timing-bad: $(TOP)/9_final.odb flow/lightship_axi/flat_timing.tcl tests/cases/flat_timing/rename_net.py
+	mkdir -p $(FLAT_BAD)
+	python3 tests/cases/flat_timing/rename_net.py $(SLICE_SPEF) $(FLAT_BAD)/port_slice.spef
+	if MODE=func $(FLAT_ENV) SLICE_SPEF=$(FLAT_BAD)/port_slice.spef $(PNR) flow/lightship_axi/flat_timing.tcl \
+	  > $(FLAT_BAD)/flat_func.log 2>&1; then echo "flat timing passed with a renamed slice net"; exit 1; fi
+	grep -h "^flat" $(FLAT_BAD)/flat_func.log
+	grep -q "^flat timing failed in func: [0-9]* drivers with loads have no parasitics" $(FLAT_BAD)/flat_func.log

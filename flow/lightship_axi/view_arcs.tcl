@@ -53,6 +53,8 @@ if {[info exists ::env(VIEW)]} {
   report_parasitic_annotation
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 }
 
 # CONSTRAINTS
