@@ -36,19 +36,20 @@ set test_inputs [get_ports {test_mode mbist_en}]
 set_input_delay {*}$core -max 450 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 
-# The chains are only shifted in the shift mode; in operation their ports keep
-# the slices' own 200 ps for test pins, because the top's western chains end
-# over 500 um from their pins on the east edge.
+# SCAN PORTS
+# The scan ports carry shift data alone and are timed in the shift mode, with
+# 2.0 ns of the 10 ns cycle. In operation they keep the 200 ps budget that the
+# sign-off limits set for them, and their setup is false (below).
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max 200 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 
-# Each slice's chain 1 and the top's chain 27 end on ring flops behind their
+# Each slice's chain 1 and the top's chain 24 end on ring flops behind their
 # lockup latches, so those scan outputs count from cfg_clk. Stitching gives
-# the ring flops to the chain whose strip lies nearest them, which is chain 27
+# the ring flops to the chain whose strip lies nearest them, which is chain 24
 # in this placement; the final checks hold this list against the traced chain
 # maps (scan outputs by clock).
-set ring_scan_outputs [get_ports {scan_out[1] scan_out[4] scan_out[7] scan_out[10] scan_out[13] scan_out[16] scan_out[19] scan_out[22] scan_out[27]}]
+set ring_scan_outputs [get_ports {scan_out[1] scan_out[4] scan_out[7] scan_out[10] scan_out[13] scan_out[16] scan_out[19] scan_out[22] scan_out[24]}]
 set core_scan_outputs [get_ports scan_out*]
 foreach port $ring_scan_outputs {
   set core_scan_outputs [lsearch -all -inline -not -exact $core_scan_outputs $port]
@@ -57,6 +58,12 @@ set_output_delay {*}$core -max 200 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_output_delay {*}$ring -max 200 $ring_scan_outputs
 set_output_delay {*}$ring -min 0 $ring_scan_outputs
+
+# Shift data only: with scan_en held low no flop takes scan_in, and the tester
+# reads scan_out only while shifting. Their hold checks stay, as the flow
+# repairs hold in this mode alone and shift has the same hold paths.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # RESET PINS
 # Both resets are asynchronous at the pins and enter reset synchronizers that

@@ -723,24 +723,31 @@ Pins
      - Ports
    * - north
      - ``s0_axi_*`` to ``s3_axi_*``, each pin straight above the slice pin that
-       it feeds, on the same layer (M5), and each slice's ``scan_in`` and
-       ``scan_out`` bits
+       it feeds, on the same layer (M5)
    * - south
-     - ``s4_axi_*`` to ``s7_axi_*``, each straight below its slice pin, and
-       those slices' scan bits
+     - ``s4_axi_*`` to ``s7_axi_*``, each straight below its slice pin
    * - east, M4, from south to north
      - ``m_axi_ar*``, ``m_axi_r*``, ``test_mode``, ``scan_en``, ``mbist_en``
        and the top's chains (``scan_in[29:24]``, ``scan_out[29:24]``),
        ``clk`` and ``rst_n``, the ring (``cfg_*``), ``m_axi_b*``,
-       ``m_axi_aw*``, ``m_axi_w*``
+       ``m_axi_aw*``, ``m_axi_w*``, then the slices' chains, the south row's
+       (``scan_in[23:12]``, ``scan_out[23:12]``) before the north row's
+       (``scan_in[11:0]``, ``scan_out[11:0]``)
 
 The slave ports are placed from the slice pins found on each instance, so
-they follow any change of the slice's pin order. A slice's scan bits take the
-M5 track nearest its scan pins that keeps two tracks from the slave pins, so
-its chains reach the die edge across the slice on M7, about 45 um, and not
-650 um along the spine as from the east edge. The port buffers sit in the
+they follow any change of the slice's pin order. The port buffers sit in the
 edge rows, a few microns from both ends of each net. The clocks enter near the
 middle of the east edge, level with the spine, where the trunk runs west.
+
+The slices' scan ports carry shift data alone, and have 2.0 ns of the 10 ns
+shift cycle, so they need no place beside their slices. They follow the write
+side at the north end of the east edge, where every master port pin keeps its
+track: the W skid's clock gate enables from ``m_axi_wready`` have no slack to
+give for a longer way in. A chain's net crosses its slice on M7 to the slice's
+edge row, runs along the row to the middle of the east end and turns there to
+its pin, behind planned repeaters at most 130 um apart. It stays out of the
+spine, which the buses fill, and takes up to about 800 um from the western
+slices.
 
 Channels and rows
 ~~~~~~~~~~~~~~~~~

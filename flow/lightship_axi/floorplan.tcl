@@ -153,60 +153,37 @@ foreach inst $slices {
   }
 }
 
-# SLICE SCAN PINS
-# Each slice's chains start and end at its own die edge, beside its slave
-# port, on the M5 track nearest the slice's scan pin that keeps two tracks
-# from every other pin. On the east edge the west column's chains ran 650 um
-# each way, which no repeated wire crosses in their budget.
-set track [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / double($dbu)}]
-set track_offset 0.012
-set used [dict create north {} south {}]
-foreach bterm [$block getBTerms] {
-  if {![llength [$bterm getBPins]]} continue
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  if {[$box yMax] >= round($die_height * $dbu)} { dict lappend used north $x }
-  if {[$box yMin] <= 0} { dict lappend used south $x }
-}
-foreach inst $slices {
-  regexp {(\d+)$} [$inst getName] -> index
-  set edge [expr {$index < 4 ? "north" : "south"}]
-  set edge_y [expr {$index < 4 ? $die_height : 0.0}]
+# EAST EDGE PINS
+# The master port's read side is in the south half and its write side in the
+# north, with the clocks, resets, ring, test pins and the top's own chains
+# between them level with the spine. The slices' chains end at the north end,
+# after the write side, so that every master port pin keeps its track: the W
+# skid gates' enables from m_axi_wready have no slack to give for a longer way
+# in. Their ports carry shift data alone and have 2.0 ns of the 10 ns shift
+# cycle, which the western slices' chains meet behind repeaters along the
+# edge rows. The south row's chains (12 to 23) come first, as they climb the
+# east end from below, then the north row's (0 to 11).
+set slice_chain_ports {}
+foreach {first last} {12 23 0 11} {
   foreach side {scan_in scan_out} {
-    for {set chain 0} {$chain < 3} {incr chain} {
-      set box [[$inst findITerm "$side\[$chain\]"] getBBox]
-      set want [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set want [expr {$track_offset + round(($want - $track_offset) / $track) * $track}]
-      for {set step 0} {$step < 200} {incr step} {
-        set x [expr {$want + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $track}]
-        set clear 1
-        foreach other [dict get $used $edge] {
-          if {abs($other - $x) < 2 * $track} { set clear 0; break }
-        }
-        if {$clear} break
-      }
-      place_pin -pin_name "$side\[[expr {3 * $index + $chain}]\]" -layer M5 -location [list $x $edge_y] \
-        -force_to_die_boundary
-      dict lappend used $edge $x
+    for {set chain $first} {$chain <= $last} {incr chain} {
+      lappend slice_chain_ports "$side\[$chain\]"
     }
   }
 }
 
-# EAST EDGE PINS
-# The master port's read side is in the south half and its write side in the
-# north, with the clocks, resets, ring, test pins and the top's own chains
-# between them level with the spine.
-place_edge_pins east M4 {
-  {m_axi_arvalid m_axi_arready m_axi_ar*}
-  {m_axi_rvalid m_axi_rready m_axi_rlast m_axi_rresp* m_axi_rid* m_axi_rdata*}
+# Six tracks between groups keep the pins six tracks apart.
+place_edge_pins east M4 [list \
+  {m_axi_arvalid m_axi_arready m_axi_ar*} \
+  {m_axi_rvalid m_axi_rready m_axi_rlast m_axi_rresp* m_axi_rid* m_axi_rdata*} \
   {test_mode scan_en mbist_en scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29]
-   scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29]}
-  {clk rst_n}
-  {cfg_clk cfg_rst_n cfg_in_* cfg_out_*}
-  {m_axi_bvalid m_axi_bready m_axi_b*}
-  {m_axi_awvalid m_axi_awready m_axi_aw*}
-  {m_axi_wvalid m_axi_wready m_axi_wlast m_axi_wstrb* m_axi_wdata*}
-}
+   scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29]} \
+  {clk rst_n} \
+  {cfg_clk cfg_rst_n cfg_in_* cfg_out_*} \
+  {m_axi_bvalid m_axi_bready m_axi_b*} \
+  {m_axi_awvalid m_axi_awready m_axi_aw*} \
+  {m_axi_wvalid m_axi_wready m_axi_wlast m_axi_wstrb* m_axi_wdata*} \
+  $slice_chain_ports] 6
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -73,6 +73,20 @@ foreach {low high} [list $spine_low [expr {$spine_low + 2.16}] [expr {$spine_hig
   create_blockage -soft -region [list 0 $low [expr {$east_column / double($dbu)}] $high]
 }
 
+# SLICE CHAINS
+# The nets between the slices' scan pins and their port buffers on the east
+# edge stay out of global placement, and the placer counts no wire for them
+# along the spine: the repeater stage takes them through the edge rows.
+set chain_ends {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} continue
+    lappend chain_ends [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
 # GLOBAL PLACEMENT
 # The legalizer keeps every other cell out of a fence, which drove the port
 # buffers and the W skid's control out of the east end, so the fences guide
@@ -83,6 +97,24 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+foreach chain_end $chain_ends {
+  lassign $chain_end iterm net
+  $iterm connect $net
+}
+
+# SCAN PORT BUFFERS
+# Each scan port's buffer stands beside its pin, where the slices' chains
+# turn to it from the east end.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2 - round(2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+  }
 }
 
 estimate_parasitics -placement

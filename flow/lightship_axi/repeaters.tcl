@@ -95,6 +95,7 @@ proc bus_of_net {net} {
 }
 
 set bus_nets {}
+set slice_chain_ends {}
 set fanout_nets 0
 set fanout_forecast 0
 foreach net [$block getNets] {
@@ -110,12 +111,20 @@ foreach net [$block getNets] {
   }
   set driver ""
   set sinks {}
+  set chain_end ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal]} {
       lappend sinks $iterm
     }
+    if {[[[$iterm getInst] getMaster] isBlock] && [regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
+      set chain_end $iterm
+    }
+  }
+  if {$chain_end ne ""} {
+    lappend slice_chain_ends $chain_end
+    continue
   }
   if {$driver eq "" || ![llength $sinks] || [llength $sinks] > $bus_fanout} continue
   if {[[[$driver getInst] getMaster] getType] ne "CORE" && ![[[$driver getInst] getMaster] isBlock]} continue
@@ -173,7 +182,7 @@ proc stronger {iterm} {
   return 0
 }
 
-proc add_repeater {net x y bus} {
+proc add_repeater {net x y bus {in_spine 1}} {
   global block repeater_master dbu count per_bus touched
   set name [format "bus_repeater_%d" $count]
   set inst [odb::dbInst_create $block $repeater_master $name]
@@ -181,9 +190,10 @@ proc add_repeater {net x y bus} {
   incr count
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $out
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round([legal_y $y] * $dbu)}]
+  if {$in_spine} { set y [legal_y $y] }
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  lappend ::planned_places [list $name $x [legal_y $y]]
+  lappend ::planned_places [list $name $x $y]
   lappend touched $out
   dict incr per_bus $bus
   return $out
@@ -249,6 +259,64 @@ foreach entry $bus_nets {
   }
 }
 
+# SLICE CHAINS
+# The slices' chains carry shift data alone, and their ports stand at the
+# north end of the east edge, up to 650 um from the slices' scan pins. Their
+# nets keep out of the spine, which the buses fill: each crosses its slice to
+# the slice's edge row, runs along the row to the middle of the east end, and
+# turns there to its port buffer. A repeater stands above the slice pin and
+# one at the turn, with at most repeater_stage between any two.
+set core [$block getCoreArea]
+set edge_rows [dict create \
+  R0 [expr {[$core yMax] / double($dbu) - $edge_row / 2}] \
+  MX [expr {[$core yMin] / double($dbu) + $edge_row / 2}]]
+set east_column 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set east_column [expr {max($east_column, [[$inst getBBox] xMax])}] }
+}
+set turn_x [expr {($east_column / double($dbu) + [[$block getDieArea] xMax] / double($dbu)) / 2.0}]
+set chain_nets 0
+foreach chain_end $slice_chain_ends {
+  set net [$chain_end getNet]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $chain_end} { set buffer $iterm }
+  }
+  if {[llength [$net getITerms]] != 2 || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
+    error "[$net getName]: a slice scan pin must meet its port buffer alone"
+  }
+  set row_y [dict get $edge_rows [[$chain_end getInst] getOrient]]
+  set pin_x [lindex [pin_xy $chain_end] 0]
+  set port_y [lindex [pin_xy $buffer] 1]
+  set stages [expr {max(1, int(ceil(($turn_x - $pin_x) / $repeater_stage)))}]
+  set places {}
+  for {set k 0} {$k <= $stages} {incr k} {
+    lappend places [list [expr {$pin_x + $k * ($turn_x - $pin_x) / $stages}] $row_y]
+  }
+  set stages [expr {int(ceil(abs($port_y - $row_y) / $repeater_stage))}]
+  for {set k 1} {$k < $stages} {incr k} {
+    lappend places [list $turn_x [expr {$row_y + $k * ($port_y - $row_y) / $stages}]]
+  }
+  lappend touched $net
+  if {[$chain_end isOutputSignal]} {
+    set far $buffer
+  } else {
+    # The port buffer drives the stage to the turn, so it is first given the
+    # repeater's cell.
+    replace_cell [[$buffer getInst] getName] $repeater_cell
+    incr sized
+    set far $chain_end
+    set places [lreverse $places]
+  }
+  $far disconnect
+  foreach place $places {
+    set net [add_repeater $net {*}$place scan 0]
+  }
+  $far connect $net
+  incr chain_nets
+}
+puts "slice chains: $chain_nets nets through the edge rows, turning at x [format %.1f $turn_x] um"
+
 # LAYERS
 # Every bus net, the planned stages' own nets among them, stays on the bus
 # layers; ways into pins may leave them.
@@ -256,7 +324,7 @@ source $::env(TOOL_HOOKS)/net_layers.tcl
 hold_net_layers $touched $bus_layers
 
 # ROWS
-# The repeaters are legalized into the spine's rows near their planned places,
+# The repeaters are legalized into the rows near their planned places,
 # and keep their cell through the stock repair.
 detailed_placement
 foreach inst [$block getInsts] {
