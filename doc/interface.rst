@@ -447,7 +447,9 @@ Test ports
      - static; switches every macro collar to the BIST controller and holds
        AWREADY, WREADY and ARREADY of every slave port low
    * - ``scan_in[29:0]``, ``scan_out[29:0]``
-     - scan chains: 3N to 3N+2 run through slice N, 24 to 29 through the top
+     - scan chains: 3N to 3N+2 run through slice N, 24 to 29 through the top.
+       They carry shift data alone: ``scan_in`` is ignored and ``scan_out``
+       undefined while ``scan_en`` is low.
 
 In functional mode all three static pins are low.
 
