@@ -77,9 +77,10 @@ Runs
 ----
 
 Each run is selected by ``+test`` and runs in the Verilator build from the
-project root with ``+period_ns`` appended. Together the runs take about 18 s
+project root with ``+period_ns`` appended. Together the runs take about 27 s
 (the sum of their own times in the sign-off command's bench check, run four
-at a time on 99b22a2 with the start checks of *Mutants* added).
+at a time, with the steps of *Survivors in slice 6* added). ``reset_sweep``
+is the longest at 6.4 s.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +172,9 @@ at a time on 99b22a2 with the start checks of *Mutants* added).
        of R beats and B, interleaves IDs and stalls every channel. Then both
        counterexamples of the protocol models as directed writes (see
        below), and errors carried while other writes are in flight, on port
-       0 also an error in the first of sixteen waiting writes. Last,
+       0 also an error in the first of sixteen waiting writes, and on all
+       eight ports an error carried into every entry of the write table (see
+       *Mutants*). Last,
        exclusive INCR reads and writes of SIZE 5, 6 and 7 on port 0 on either
        side of the exclusive limits (see *Mutants*), and Non-modifiable ones
        of SIZE 6 and 7, which leave whole.
@@ -201,7 +204,12 @@ at a time on 99b22a2 with the start checks of *Mutants* added).
      - A core reset started in each second cycle of the 40 core cycles after a
        ring write of READ_BUDGET, then readback and enforcement of the new
        budget; a ring reset started every third cycle after a ring write of
-       CONTROL, then reset values read back and no regulation.
+       CONTROL, then reset values read back and no regulation. Through the
+       core resets every stall monitor is on with STALL_LIMIT 0, and before
+       each reset every port makes a write whose W beat follows its AW by two
+       cycles, so STALL_STATUS is set on every slice when the reset comes
+       (read back on port 6). Every slice's STALL_STATUS is read back after
+       the release.
      -
      - DR-06, DR-07
    * - ``roundtrip``
@@ -1115,6 +1123,142 @@ mutants``). The top drew the same mutants as before and caught 30 of 30 and
      - equivalent in function, a change of power alone. The bench, which is
        locked, cannot see it, and the sign-off's proof left it undecided
        because it cuts the macro out.
+
+Survivors in slice 6
+~~~~~~~~~~~~~~~~~~~~
+
+A mutation check of the top on the RTL frozen at 5770934 left two
+survivors in control logic, both in slice 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Survivor
+     - Test
+     - Result
+   * - 91, ``write_table.sv:175``, entry 6: the condition of the error
+       carry into a successor already in the table stuck at 0, so an error
+       carried into entry 6 is lost
+     - ``bursts``, all eight ports: an error carried into every entry of the
+       write table (below)
+     - caught, BRESP 0 of ID 5 where 2 and then 3 are expected
+   * - 109, ``cdc_word.sv:56``, status crossing: ``settle_count[1]`` stuck
+       at 0, so the held word reloads two cycles after a core reset, while
+       the ring side may still capture the old one
+     - ``reset_sweep`` with the held-word monitor bound (below)
+     - caught where the monitor is bound, not in the mutation check
+
+The mutant sits in the unrolled condition of one entry, so it shows only
+when an error is carried into entry 6 while that entry waits for its own B.
+The random bursts of port 6 run on one ID, and in them errors were carried
+only into entries 0 to 3 of slice 6. In the new step, single-beat writes on
+IDs 16 and up take the lowest entries and wait for their B until 60 cycles
+after the error, and a 6-beat write on ID 5 from line offset 0x30 then
+splits into subbursts of 1, 4 and 1 beats in the next three entries. The
+first subburst returns SLVERR (DECERR with an odd number of writes waiting)
+once the second is in the table, so the error is carried into the second
+subburst's entry and from there into the third one's. With 0 to 14 writes
+waiting the carries reach entries 1 to 15. With 15, the write in entry 0 ends
+150 cycles ahead of the error, and the second subburst is issued into entry
+0. All eight ports run each step at once. The agents compare the burst's B
+with the merge of its three responses (*lightship-axi interface*, Write
+responses), and the step fails if a scripted subburst never reached the
+master port or if the second subburst's AW was not accepted before the
+error came back. A probe outside the bench saw the carries reach every
+entry of every slice. Four builds judge the step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Bench before
+     - Bench with the step
+   * - the mutation check's netlist, mutant 91 selected
+     - passes
+     - fails twice at port 6 (4 and 5 writes waiting)
+   * - copy of the RTL, carry into entry 6 of slice 6 removed by hand
+     - passes
+     - fails alike
+   * - copy of the RTL, carry into every entry of slice 6 removed
+     - fails in the random bursts of port 6
+     - fails
+   * - the RTL, or the netlist with no mutant selected
+     - passes
+     - passes
+
+The settle mutant changes no value at the pins. A reset that drops the
+request while the ring side holds it in its synchronizer is followed there
+by one more capture, and the mutant lets the core load a new word before
+that capture. With zero delays the capture takes either word whole, and
+later words carry the same status. A monitor, ``cdc_word_monitor`` in
+``tb/cdc_word_monitor.sv``, is therefore bound into every instance of
+``cdc_word``: the configuration and status crossings of each slice and the
+top's status crossing, seventeen in all. It judges the
+crossing by its definition, without synchronizer modelling and without the
+crossing's own ready signal. A capture may be pending from the source edge
+where ``request`` rises until ``request`` is low and both stages of
+``u_request_sync`` and ``acknowledge`` are back at 0, and
+``a_held_word_stable`` fails when ``held_word`` changes at a source edge
+that was preceded by a pending capture. Nothing is judged until both sides
+have been reset. At its end a run prints the number of monitors, source
+resets, source resets that met a pending capture and word changes, with
+those that were the first after a source reset.
+
+A word that is loaded again with the same value changes nothing, so the
+monitor needs status words that change with the reset. This is why the core
+resets of ``reset_sweep`` come with STALL_STATUS set on every slice. The
+monitor cannot stand in the design description's bench: the sign-off's
+design check rejects a bench that reaches inside the design, ``bind``
+included. It is added to the checkers of ``make sva`` on the command line
+(``SVA_CHECKERS="tb/sva/slave_interface_checker.sv
+tb/sva/stall_monitor_checker.sv tb/cdc_word_monitor.sv"``), and builds the
+same way in Verilator with the bench's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, monitor bound
+     - Source resets
+     - With a capture pending
+     - Words changed
+     - First after a reset
+   * - ``mbist``
+     - 25
+     - 9
+     - 640
+     - 17
+   * - ``regulation``
+     - 9
+     - 9
+     - 364
+     - 8
+   * - ``resets``
+     - 70
+     - 54
+     - 463
+     - 16
+   * - ``reset_sweep``
+     - 260
+     - 162
+     - 1,881
+     - 240
+
+The other runs have no source reset after the first. The counts are the
+same in Verilator and in the simulator of ``make sva``, and every run
+passes in both on the RTL. With ``settle_count[1]`` held at 0 in a copy of
+the RTL, ``reset_sweep`` fails in both: nine times in the slice-6 status
+crossing when only that instance is changed (Verilator), and in every
+slice's status crossing at the first core reset when all are (``make sva``,
+stopped at ten failures). The other runs pass. The mutation check simulates a flat netlist with no
+``cdc_word`` instance, so the monitor binds nothing there and survivor 109
+stays. The crossing's unit test (``make cdc-word``), which models
+synchronizer resolution, fails on the same copy of ``cdc_word`` in its
+fast-source run, with 290 loads during a pending capture in 100 rounds.
+
+The mutation check, repeated with these steps, drew the same mutants. It
+caught 30 of 30 over all modules and 19 of 20 in control logic, 2 more
+proved equivalent, and survivor 109 was left.
 
 Coverage
 --------
