@@ -10,6 +10,8 @@ SVA_SEED ?= 1
 SVA_MODELS = models/ICGx1_ASAP7_75t_L.sv models/fakeregfile_64x64.sv
 SVA_CHECKERS ?= tb/sva/slave_interface_checker.sv tb/sva/stall_monitor_checker.sv
 SVA_BINDS = tb/sva/checker_binds.sv
+# The held-word monitor binds into every cdc_word of the bench's own runs.
+SVA_MONITORS = tb/cdc_word_monitor.sv
 SVA_BAD_TB = tests/cases/sva/sva_bad_tb.sv
 SVA_LIMIT_TB = tests/cases/sva/stall_limit_tb.sv
 
@@ -34,10 +36,10 @@ SVA_SIM = timeout 120 poppy sim --seed $(SVA_SEED) --threads $(SVA_THREADS) --bu
 
 # A run passes when the simulator exits 0 (no failed assertion), the bench
 # prints its pass line and every checker instance has reported.
-sva: $(SVA_CHECKERS) $(SVA_BINDS) $(SVA_DESIGN) scripts/bench_list.py
+sva: $(SVA_CHECKERS) $(SVA_BINDS) $(SVA_MONITORS) $(SVA_DESIGN) scripts/bench_list.py
 	mkdir -p $(SVA_DIR)/bench
 	{ printf '%s\n' $(SVA_MODELS); python3 scripts/bench_list.py files $(SVA_DESIGN); \
-	  printf '%s\n' $(SVA_CHECKERS) $(SVA_BINDS); } > $(SVA_DIR)/bench/files.f
+	  printf '%s\n' $(SVA_CHECKERS) $(SVA_BINDS) $(SVA_MONITORS); } > $(SVA_DIR)/bench/files.f
 	python3 scripts/bench_list.py runs $(SVA_DESIGN) > $(SVA_DIR)/bench/runs.txt
 	@top=$$(python3 scripts/bench_list.py top $(SVA_DESIGN)); status=0; number=0; \
 	rm -f $(SVA_DIR)/bench/summary.txt; \
