@@ -44,12 +44,12 @@ set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max 200 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 
-# Each slice's chain 1 and the top's chain 24 end on ring flops behind their
+# Each slice's chain 1 and the top's chain 26 end on ring flops behind their
 # lockup latches, so those scan outputs count from cfg_clk. Stitching gives
-# the ring flops to the chain whose strip lies nearest them, which is chain 24
+# the ring flops to the chain whose strip lies nearest them, which is chain 26
 # in this placement; the final checks hold this list against the traced chain
 # maps (scan outputs by clock).
-set ring_scan_outputs [get_ports {scan_out[1] scan_out[4] scan_out[7] scan_out[10] scan_out[13] scan_out[16] scan_out[19] scan_out[22] scan_out[24]}]
+set ring_scan_outputs [get_ports {scan_out[1] scan_out[4] scan_out[7] scan_out[10] scan_out[13] scan_out[16] scan_out[19] scan_out[22] scan_out[26]}]
 set core_scan_outputs [get_ports scan_out*]
 foreach port $ring_scan_outputs {
   set core_scan_outputs [lsearch -all -inline -not -exact $core_scan_outputs $port]

@@ -22,11 +22,11 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival cfg_clk]
 
 # TESTER PORTS
-# Each slice's chain 1 and the top's chain 24 end on ring flops, so their scan
+# Each slice's chain 1 and the top's chain 26 end on ring flops, so their scan
 # outputs go with the ring's outputs. The stitcher ends the chain whose strip
-# holds the ring flops with them, which is chain 24 in this placement; the
+# holds the ring flops with them, which is chain 26 in this placement; the
 # final checks hold this list against the traced chain maps.
-set ring_scan_outputs [get_ports {scan_out[1] scan_out[4] scan_out[7] scan_out[10] scan_out[13] scan_out[16] scan_out[19] scan_out[22] scan_out[24]}]
+set ring_scan_outputs [get_ports {scan_out[1] scan_out[4] scan_out[7] scan_out[10] scan_out[13] scan_out[16] scan_out[19] scan_out[22] scan_out[26]}]
 set ring_inputs [get_ports {cfg_in_valid cfg_in_data*}]
 set ring_outputs [concat [get_ports {cfg_out_valid cfg_out_data*}] $ring_scan_outputs]
 set core_inputs [get_ports {s*_axi_* m_axi_* mbist_en test_mode scan_en scan_in*} -filter "direction == input"]
