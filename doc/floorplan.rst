@@ -252,7 +252,7 @@ until the chains are stitched. The first stages of synchronizers (named
 After global placement a second script stitches three chains by location.
 The flops are sorted west to east into three strips of equal count, and each
 chain runs through its strip in a serpentine of 2.7 um columns, starting from
-the column nearest its ``scan_in`` pin. The 196 scan flops of ``cfg_clk``, all
+the column nearest its ``scan_in`` pin. The 204 scan flops of ``cfg_clk``, all
 in the ring node, go at the end of the chain whose strip holds them, behind a
 ``DLLx1`` lockup latch that is open while ``clk`` is low. ``SDFHx1`` has only
 an inverting output, so every stage inverts, and the chain map records the
@@ -267,19 +267,20 @@ polarity of each flop.
      - Clocks
    * - 0 (west)
      - ``scan_in[0]``, ``scan_out[0]``
-     - 1,988
+     - 1,994
      - ``clk``
    * - 1 (middle)
      - ``scan_in[1]``, ``scan_out[1]``
-     - 1,988
-     - 1,792 on ``clk``, the lockup latch, 196 on ``cfg_clk``
+     - 1,993
+     - 1,789 on ``clk``, the lockup latch, 204 on ``cfg_clk``
    * - 2 (east)
      - ``scan_in[2]``, ``scan_out[2]``
-     - 1,988
+     - 1,993
      - ``clk``
 
-Each chain has an even number of flops, so ``scan_out`` shows the bit shifted
-in at ``scan_in`` unchanged. ``make scan-chains-slice`` traces the chains from
+Chain 0 has an even number of flops, so its ``scan_out`` shows the bit
+shifted in at ``scan_in`` unchanged, and chains 1 and 2 invert it.
+``make scan-chains-slice`` traces the chains from
 the final DEF into ``scan_chains.txt``, the map handed to test.
 
 Top
@@ -881,7 +882,7 @@ Top scan chains
 ~~~~~~~~~~~~~~~
 
 Every register of the top except the synchronizers' first stages is a scan
-flop, 11,591 in all, 88 of them on ``cfg_clk``. They are stitched into six
+flop, 11,599 in all, 90 of them on ``cfg_clk``. They are stitched into six
 chains after global placement, in strips of equal count from west to east.
 The flops behind one clock gate follow each other, the gates taken by their
 distance from the scan input, and each group runs as a serpentine of 2.7 um
@@ -898,24 +899,24 @@ low, and no chain ends on a synchronizer.
      - Flops
      - Clocks
      - ``scan_out``
-   * - 24 to 26, 28
-     - 1,932 each
+   * - 24
+     - 1,934
      - ``clk``
      - true
-   * - 27
-     - 1,932
-     - 1,844 on ``clk``, the lockup latch, 88 on ``cfg_clk``
-     - true
-   * - 29
-     - 1,931
+   * - 25, 27 to 29
+     - 1,933 each
      - ``clk``
      - inverted
+   * - 26
+     - 1,933
+     - 1,843 on ``clk``, the lockup latch, 90 on ``cfg_clk``
+     - inverted
 
-The slice chains hold 1,988 flops each, so the top's are 3% shorter, within
+The slice chains hold 1,993 or 1,994 flops each, so the top's are 3% shorter, within
 the 10% allowed. ``make scan-chains-top`` traces the chains from the final
 DEF into ``scan_chains.txt``, the map handed to test. Which chain takes the
 ``cfg_clk`` flops follows the placement: chain 24 in release 1.1's layouts,
-chain 27 in release 1.2's (layout of 765397f). The constraints name that
+chain 27 in release 1.2's and chain 26 in release 1.3's. The constraints name that
 chain's scan output among those timed on ``cfg_clk``, and the final checks
 (scan outputs by clock) hold the list against the traced maps.
 
