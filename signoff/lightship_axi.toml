@@ -733,6 +733,15 @@ scheme = "synchroniser"
 from = ["u_ring_top_node.start_acknowledge", "u_ring_top_node.start_request", "u_ring_top_node.u_status_cdc.acknowledge", "u_ring_top_node.u_status_cdc.request", "u_ring_top_node.u_status_cdc.ping", "u_ring_top_node.u_status_cdc.echo"]
 reason = "four-phase request and acknowledge levels of the BIST start and the status word, and the status word's settling ping and echo, each through sync_2ff"
 
+# The slices' chains enter at the east edge. Their scan inputs carry shift
+# data alone, so func and mbist time no setup on them, which leaves them
+# asynchronous to the crossing search.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "shift data alone: scan_en is low in func and mbist, so no flop of a slice takes its scan inputs, and only the shift mode times them"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_top_node.u_status_cdc.held_word"]
