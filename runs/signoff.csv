@@ -35,7 +35,7 @@ port_slice,bench_write_gbytes_per_s,17.602
 port_slice,cell_area_um2,3670.65
 port_slice,core_area_um2,6825.77
 port_slice,die_area_um2,7049.14
-port_slice,excepted_endpoints,729
+port_slice,excepted_endpoints,749
 port_slice,exceptions,15
 port_slice,hold_slack_ns,0.005518
 port_slice,max_delays_ns,0.909
@@ -44,4 +44,4 @@ port_slice,power_mw,18.8776
 port_slice,setup_slack_ns,0.075112
 port_slice,synth_cells,16323
 port_slice,timed_endpoints,36672
-port_slice,wire_length_um,103788
+port_slice,wire_length_um,106142
