@@ -1210,10 +1210,8 @@ monitor needs status words that change with the reset. This is why the core
 resets of ``reset_sweep`` come with STALL_STATUS set on every slice. The
 monitor cannot stand in the design description's bench: the sign-off's
 design check rejects a bench that reaches inside the design, ``bind``
-included. It is added to the checkers of ``make sva`` on the command line
-(``SVA_CHECKERS="tb/sva/slave_interface_checker.sv
-tb/sva/stall_monitor_checker.sv tb/cdc_word_monitor.sv"``), and builds the
-same way in Verilator with the bench's files.
+included. ``make sva`` binds it into every run, and it builds the same way
+in Verilator with the bench's files.
 
 .. list-table::
    :header-rows: 1
