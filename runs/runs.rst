@@ -330,6 +330,19 @@ is an estimate.
      - not read
      - 765397f, RTL frozen at b2551fd
      - release_1_2
+   * - both levels, release 1.3: clean build with the release bars
+     - make handoff and the targets of make signoff from 4eca1b6: every
+       project check passes; SIGNOFF PASS for the slice (at e37161a, record
+       renewed); the top's sign-off failed crossings and electrical, the
+       rest running at landing
+     - 62.9 slice, 77.3 top (flow's last stage), 72.1 flat
+     - 0
+     - 3.9 slice, 9.7 top (flow's last stage), 8.2 flat
+     - 242 at global route (228 edges over the adjusted capacity)
+     - 0
+     - 3,705 slice
+     - 4eca1b6, RTL frozen at 5770934
+     - release_1_3
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.

@@ -12,83 +12,73 @@ of the configuration ring and scan chains.
 
 ![routed top](runs/lightship_axi_routed.png)
 
-Release 1.2 is not yet signed off at the top. Its release run
-(*Release 1.2: gated register file clocks*, `runs/release_1_2.rst`),
-`make signoff SIGNOFF_ARGS=--release` in a clean checkout of commit ef29827
-beside the locked limits, gave SIGNOFF PASS for the slice (29 checks, record
-25 of 25). The top's sign-off there passed every check up to `ir` but
-`constrained`, on one item: the constraints timed `scan_out[27]` on `clk`,
-while stitching ends chain 27 on `cfg_clk` flops, so the clock pair's hold
-cut took that port's hold check. Commit 765397f times `scan_out[27]` on
-`cfg_clk`, the final checks now hold that list against the traced chains,
-and the top was laid out again; its sign-off with the release bars was
-running on that layout, in a copy of the release build, at landing. Each
-register file port's clock is gated by that port's enable in the SRAM
-wrapper (RTL frozen at commit b2551fd), since the macro's Liberty charges
-every clock edge and the workload enables each port in about 12% of the
-cycles: the slice's sign-off power fell from 39.79 to 18.88 mW, against
-18.90 mW derived in the plan (*lightship-axi plan*, Power), and the block's
-from 329.88 to 162.57 mW (measured on the layout of 295b20d). The slice
-places each gate beside its macro pin and drives the pin through a buffer,
-and repairs hold in mbist as in shift. The top delays the trees of its two
-western clock taps, repairs to 70 ps after the tree, and ends its flow with
-a routed clock change order that sizes each tap's driver from the measured
-arrivals (commit ef29827): its `clk` skew is 18.1 ps at SS and 17.8 ps at FF
-(27.0 and 18.4 ps without it). Release 1.1 (commit a77765a, *Top: clock
-skew by cause*, `runs/lightship_axi_clock_1.rst`) and release 1.0.1 (commit
-0a954ce, *Release 1.0.1*, `runs/release_1_0_1.rst`) are the ones before it.
+Release 1.3 (commit 4eca1b6, *Release 1.3: Non-modifiable bursts, reset
+entry, held words and stated checks*, `runs/release_1_3.rst`) keeps a
+Non-modifiable burst of up to 16 beats whole, as AXI4 requires, lets the stall
+monitor's assertions pass a WVALID that a master drops at the reset pin, and
+makes the held-word crossings load no word after a source reset until a ping
+has made two round trips through the destination. All 60 scan ports now
+stand on the east edge with the other test ports, the register file's setup
+and hold checks are taken 10% larger as its typical-only view asks, and flat
+timing fails on any driver left without parasitics. Its release run gave
+SIGNOFF PASS for the slice, but release 1.3 is not signed off at the top:
+the top's sign-off failed `crossings`, which the sign-off configuration now
+answers, and `electrical`, which needs a change of layout (see Open items).
+Release 1.2 (commit 4d78543, *Release 1.2: gated register file clocks*,
+`runs/release_1_2.rst`) gated each register file port's clock, which took
+the slice's power from 39.79 to 18.88 mW; its top was not signed off.
+Release 1.1 (commit a77765a, *Top: clock skew by cause*) and release 1.0.1
+(commit 0a954ce, *Release 1.0.1*) are the ones before it.
 
 ## Targets and measured results
 
 Figures name the commit of the design they were measured on and the run
-record in `runs/` that holds them. Rows naming ef29827 come from release
-1.2's run: `make signoff` with the release bars in a clean checkout of that
-commit beside the locked limits, built from nothing (*Release 1.2: gated
-register file clocks*, `runs/release_1_2.rst`). Rows naming 765397f come
-from a copy of that release build with a clean checkout of 765397f, which
-lays out the top again (the slice's layout is unchanged): the top's flow, hand-off views,
-scan shift, the gate-level BIST and its broken case, the four-state check,
-flat timing, the final checks and the repeater moves. Rows naming 295b20d
-come from the top's record run on that commit's layout. Release 1.1's
-figures are in *Top: clock skew by cause*. "Bench" figures come from the
-sign-off command's bench check on the RTL of b2551fd and the bench of
-release 1.0.1.
+record in `runs/` that holds them. Rows naming 4eca1b6 come from release
+1.3's run (*Release 1.3: Non-modifiable bursts, reset entry, held words and
+stated checks*, `runs/release_1_3.rst`): a clean checkout of that commit
+beside the locked limits, built from nothing with `make handoff`, then the
+targets of `make signoff` with the release bars, the two sign-off runs side
+by side. The figures marked *estimate* rest on the register file's
+typical-only view, which the constraints derate by 10% on its delays and
+its setup and hold times. Release 1.2's figures are in its run record.
 
 | Target | Specification | Measured | Commit, run | State |
 | --- | --- | --- | --- | --- |
-| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | ef29827, release_1_2 (bench `workload`) | met |
-| Write throughput, master port | 17.6 GB/s | 17.602 GB/s | ef29827, release_1_2 (bench `workload`) | met |
-| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | ef29827, release_1_2 (bench `latency`) | met |
-| R latency, no contention | at most 9 cycles | 9 | ef29827, release_1_2 (bench `latency`) | met |
-| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`); the broken case flags its stuck macro alone | 765397f, release_1_2 | met |
-| Slice power, workload run | at most the plan's derived 18.90 mW plus 10% (release 1.2) | 18.88 mW (release 1.1: 39.79); split on the same slice layout at 295b20d: register files' clock pins 2.78, other pins 0.02, leakage 0.52, allowance 10.00; port clock gates and buffers 0.02, other gates 0.07, clock tree 2.15, logic 3.32 (`make register-file-power`) | ef29827, release_1_2 (sign-off `power`) | met |
-| Block power, workload run | at least 40% below release 1.1's 329.88 mW (release 1.2) | 162.57 mW, 50.7% lower; the top's own 11.55 mW | 295b20d, release_1_2 (sign-off record run) (sign-off `power`) | met |
-| Slice timing, all modes and corners | 0 ps or more | setup +75.1 ps, hold +5.5 ps (mbist, FF) | ef29827, release_1_2 | met |
-| Top timing, all modes and corners | 0 ps or more | at the flow's last routed stage on 765397f: setup +69.8 ps (SS), hold +9.7 ps (FF); sign-off on 295b20d's layout: +76.1 ps, +9.8 ps; sign-off of 765397f was running at landing | 765397f, release_1_2 (flow); 295b20d (sign-off record run) | met at the stage; sign-off open |
-| Top and flat setup against release 1.1 | no more than 5 ps below +66.7 ps (top) and +63.6 ps (flat) | +69.8 ps top (flow's last stage), +73.4 ps flat | 765397f, release_1_2 | met (top by the flow's timer; sign-off open) |
-| Flat timing across both levels | 0 ps or more | met in func, mbist and shift; setup +73.4 ps (func, SS), hold +6.5 ps (mbist, FF) | 765397f, release_1_2 (`make flat-timing-top`) | met |
-| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 56.6 ps, input hold 24.5 ps, output setup 31.2 ps, output hold 13.8 ps | 765397f, release_1_2 (final checks) | met |
-| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (releases 1.1 and 1.2) | 18.1 ps at SS, 17.8 ps at FF (27.0 and 18.4 ps before the routed change order, at 295b20d) | 765397f, release_1_2 (final checks) | met |
-| Slice clock skew | at most 15 ps | 14.7 ps at SS, 9.2 ps at FF; register files 20.2 ps (SS) and 14.1 ps (FF) ahead of the flops' mean; insertion 205.2 ps (SS), 119.0 ps (FF) | 765397f, release_1_2 (final checks) | met |
-| Slice static IR drop | 1% of the 3% | 0.32% (release 1.1: 0.49%) | ef29827, release_1_2 | met |
-| Top static IR drop | 2% of the 3% | 0.70% (VDD; VSS 0.64%) on the layout of ef29827 (release 1.1: 1.48%); 765397f's run had not reported at landing | ef29827, release_1_2 (sign-off `ir`) | met on ef29827; open on 765397f |
-| Macro paths, setup slack with collars | at least 45 ps | 401.4 ps worst (mbist, into the macro) | 765397f, release_1_2 (final checks) | met |
-| Register file clock gate enables, setup slack | at least 45 ps in func and mbist at SS (release 1.2) | 488.2 ps worst (func); macro clock pin slew 43.9 ps at worst against the macro's 227 ps | 765397f, release_1_2 (final checks) | met |
-| SLVT share | at most 28% of cells | slice 0.2%, top 1.3% | 765397f, release_1_2 (final checks) | met |
-| Channels between slices | at most 12 um | 4.536 um | 765397f, release_1_2 (final checks) | met |
-| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | 765397f, release_1_2 | met |
-| Slice start utilization | 54% | 54.4% at the floorplan, 68.0% routed | 765397f, release_1_2 (final checks) | met |
-| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,988 and 6 of 1,931 to 1,932 (2.9% apart); all shift (`make scan-shift`); the constraints time each scan output on its chain's end clock (final checks) | 765397f, release_1_2 | met |
-| Slice cells | about 25,000 | 16,355 synthesized, 22,055 placed (release 1.1: 16,323 and 22,091) | ef29827, release_1_2 | below the estimate |
-| Top cells | about 16,000 | routed 33,365: 21,602 logic, 2,942 planned repeaters, 1,181 timing and electrical repair, 4,058 port buffers, 2,207 hold, 1,374 clock tree, one lockup latch (`scripts/cell_classes.py`) | 765397f, release_1_2 | above the estimate |
-| Top bus repeaters and repair | at most the plan's total plus 10% (4,413) | 4,123 (2,942 planned, 1,181 stock) against a plan of 4,012 | 765397f, release_1_2 | met |
-| Top cell area | below release 1.0.1's 7,889 um2 | 6,505 um2 (release 1.1: 6,422) | 295b20d, release_1_2 (sign-off record run) (sign-off `placement`) | met |
-| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 29 of 30, the survivor a gate's test enable held high, which changes power alone (*lightship-axi verification*); 20 of 20 (2 more equivalent) | ef29827, release_1_2 | met |
-| Mutants, top | the same bars | 30 of 30, 20 of 20 (2 more equivalent) | ef29827, release_1_2 | met |
-| Line and branch coverage | the sign-off command's bar: 90% | top 99.81% and 99.54%, slice 99.73% and 99.70% | ef29827, release_1_2 | met |
-| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 12.6 ps (inputs, FF); slice -1.6 ps at `w_out_data[59]` (mbist, FF) in the router's timer, +5.5 ps in sign-off's | 765397f, release_1_2 (`make handoff`) | met (files the same) |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25) | ef29827, release_1_2 | met |
-| Sign-off, top | SIGNOFF PASS | at ef29827: every check up to `ir` passed but `constrained` (25 of 26: `scan_out[27]`); at 765397f, running at landing, passed so far: lock, size, structure, design, equiv, bench, rtl, coverage, gatesim, placement, mutants, grid, crossings, parasitics, electrical, slack, corners and macros, none failed | ef29827 and 765397f, release_1_2 | open |
+| Read throughput, master port | 17.6 GB/s | 17.602 GB/s | 4eca1b6, release_1_3 (bench `workload`, AxCACHE 0011) | met |
+| Write throughput, master port | 17.6 GB/s | 17.602 GB/s with AxCACHE 0011; 17.537 to 17.578 GB/s with a third of the bursts Non-modifiable (`+random_cache`, seeds 1 to 4, RTL of 5770934) | 4eca1b6, release_1_3 (bench `workload`) | met on Modifiable traffic; below with Non-modifiable writes |
+| AR / AW latency, no contention | at most 8 cycles | 8 / 8 | 4eca1b6, release_1_3 (bench `latency`) | met |
+| R latency, no contention | at most 9 cycles | 9 | 4eca1b6, release_1_3 (bench `latency`) | met |
+| Non-modifiable bursts of up to 16 beats unsplit (AXI4, A4.3.1) | one request with the burst's own address, LEN and type | the three requests of `bursts` leave as one request each, and Non-modifiable bursts of every type pass in every random run | 4eca1b6, release_1_3 (bench) | met |
+| Held word stable through a source reset | no word loaded while a capture may be pending | none in 1,000 rounds each of fast, slow and locked 6:1 clocks (`make cdc-word`); none in the bench's runs (held-word monitor, `make sva`) | 4eca1b6, release_1_3 | met |
+| Test ports on the east edge (requirement 7) | every test port, `scan_in[29:0]` and `scan_out[29:0]` among them | all 60 scan ports on the east edge (`doc/pin_order_lightship_axi.rst`); the slices' 48 chain nets run along the edge rows behind planned repeaters | 4eca1b6, release_1_3 | met |
+| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`); the broken case flags its stuck macro alone | 4eca1b6, release_1_3 | met |
+| Slice power, workload run | at most the plan's derived 18.90 mW plus 10% | 18.78 mW (release 1.2: 18.88) | 4eca1b6, release_1_3 (sign-off `power`) | met |
+| Block power, workload run | at least 40% below release 1.1's 329.88 mW | not measured: the top's sign-off had not reached `power` at landing (release 1.2: 162.57 mW on 295b20d's layout) | 4eca1b6, release_1_3 | open |
+| Slice timing, all modes and corners | 0 ps or more | setup +62.9 ps (func, SS), hold +3.9 ps (shift, FF); *estimate* on the register file paths | 4eca1b6, release_1_3 (sign-off `slack`) | met |
+| Top timing, all modes and corners | 0 ps or more | sign-off `slack` passed, 63 of 63 items; at the flow's last stage +77.3 ps (SS) and +9.7 ps (FF) | 4eca1b6, release_1_3 | met |
+| Flat timing across both levels | 0 ps or more, every driver with loads annotated | met in func, mbist and shift; setup +72.1 ps (func, SS), hold +8.2 ps (func and mbist, FF), *estimate*; 219,108 of 219,187 drivers annotated, the other 79 without loads (`make flat-timing-top`); the broken case fails (`make flat-timing-bad`) | 4eca1b6, release_1_3 | met |
+| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 73.3 ps, input hold 31.9 ps, output setup 14.6 ps, output hold 17.0 ps | 4eca1b6, release_1_3 (final checks) | met |
+| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (releases 1.1 and 1.2) | 24.7 ps at SS, 24.4 ps at FF | 4eca1b6, release_1_3 (final checks) | met |
+| Slice clock skew | at most 15 ps | 14.6 ps at SS, 9.7 ps at FF; register files 25.8 ps (SS) and 17.0 ps (FF) ahead of the flops' mean; insertion 201.3 ps (SS), 117.8 ps (FF) | 4eca1b6, release_1_3 (final checks) | met |
+| Slice static IR drop | 1% of the 3% | 0.22% (VSS; VDD 0.21%) | 4eca1b6, release_1_3 (sign-off `ir`) | met |
+| Top static IR drop | 2% of the 3% | not measured: the top's sign-off had not reached `ir` at landing (release 1.2: 0.70% on ef29827's layout) | 4eca1b6, release_1_3 | open |
+| Macro paths, setup slack with collars | at least 45 ps | 378.3 ps worst (mbist, into the macro), *estimate* | 4eca1b6, release_1_3 (final checks) | met |
+| Register file clock gate enables, setup slack | at least 45 ps in func and mbist at SS | 485.7 ps worst (func); macro clock pin slew 43.3 ps at worst against the 227 ps that the macro's typical tables reach | 4eca1b6, release_1_3 (final checks) | met |
+| SLVT share | at most 28% of cells | slice 0.3%, top 0.9% | 4eca1b6, release_1_3 (final checks) | met |
+| Channels between slices | at most 12 um | 4.536 um | 4eca1b6, release_1_3 (final checks) | met |
+| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | 4eca1b6, release_1_3 | met |
+| Slice start utilization | 54% | 54.4% at the floorplan, 68.3% routed | 4eca1b6, release_1_3 (final checks) | met |
+| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,993 or 1,994 and 6 of 1,933 or 1,934 (3.1% apart); all shift, 2,506 shifts (`make scan-shift`); the constraints time each scan output on its chain's end clock (final checks) | 4eca1b6, release_1_3 | met |
+| Slice cells | about 25,000 | 16,487 synthesized, 22,536 placed | 4eca1b6, release_1_3 | below the estimate |
+| Top cells | about 16,000 | routed 33,819: 21,541 logic, 3,207 planned repeaters, 1,458 timing and electrical repair, 4,059 port buffers, 2,203 hold, 1,350 clock tree, one lockup latch (`scripts/cell_classes.py`) | 4eca1b6, release_1_3 | above the estimate |
+| Top bus repeaters and repair | at most the plan's total plus 10% (4,413) | 4,665 (3,207 planned, the slices' chain nets among them, and 1,458 stock) against a plan of 4,012 for the buses | 4eca1b6, release_1_3 | not met: 252 over, with the chain repeaters in the count |
+| Top cell area | below release 1.0.1's 7,889 um2 | 6,555 um2 at the flow's last stage (sign-off `placement` passed) | 4eca1b6, release_1_3 | met |
+| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 29 of 30, the survivor a gate's test enable held high, which changes power alone (*lightship-axi verification*); 20 of 20 (2 more equivalent) | 4eca1b6, release_1_3 | met |
+| Mutants, top | the same bars | 30 of 30; 19 of 20 in control logic (2 more equivalent), the survivor the held-word crossing's settle count held at 0 (see Open items) | 4eca1b6, release_1_3 | met |
+| Line and branch coverage | the sign-off command's bar: 90% | slice 99.74% and 99.70%; top passed with two branches left (`mbist_collar.sv:131`, `mbist_controller.sv:126`) | 4eca1b6, release_1_3 | met |
+| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 13.7 ps (inputs, FF) | 4eca1b6, release_1_3 (`make handoff`) | met |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25), on the layout of 4eca1b6 in a clean checkout of e37161a, which renews two record figures that the release moved | e37161a, release_1_3 | met |
+| Sign-off, top | SIGNOFF PASS | failed `crossings` (24 unlisted: the slices' scan inputs) and `electrical` (slew on the `test_mode` net); passed lock, size, structure, design, bench, equiv, coverage, rtl, gatesim, mutants, lvs, grid, placement, macros, drc, parasitics, corners and slack; the rest was running at landing. With the static crossing entry of b8cfaf5, `crossings` passes 9 of 9 on the same layout (`--only crossings`) | 4eca1b6 and b8cfaf5, release_1_3 | open |
 
 ## Open items
 
@@ -101,25 +91,27 @@ release 1.0.1.
   (*lightship-axi floorplan*, Clock trunks). `clk`'s feed still lies on an M6
   power pair and jogs (59 pieces); it adds latency, shared by every tap.
 - The top's `clk` skew rests on a routed change order that resizes the
-  cells driving the tap trees (*lightship-axi floorplan*, Clock record): the
-  routed spread before it moved from 27.0 to 29.6 ps at SS between two
-  layouts that differ in two scan ports' budgets, and the builder's spread
-  within a tap (14 to 16 ps) stays. The order sizes one cell a tap, so a
-  layout whose taps lie further apart than the nine sizes reach would stay
-  above 25 ps.
-- Hold is thin at the slice's `w_out_*` outputs: the slice's own margin is
-  1.4 ps at FF (8.7 ps in release 1.1), and the router's timer reads
-  `w_out_data[59]` at -1.6 ps in mbist at FF where the sign-off command
-  reads +5.5 ps at worst; the top's output hold margin at the slices' pins
-  is at least 13.8 ps. Flat hold is +6.5 ps (mbist, FF).
-- Global route is over the adjusted capacity by 509 tracks on 444 edges
-  at the global route stage of 765397f (489 on 433 at 295b20d, 324 on 324
-  in release 1.1), all with free tracks; detailed routing is clean.
+  cells driving the tap trees (*lightship-axi floorplan*, Clock record). In
+  release 1.3 the routed spread before it was 28.1 ps, the order predicted
+  24.5 ps and the final checks read 24.7 ps at SS and 24.4 ps at FF, within
+  0.6 ps of the 25 ps target. The builder's spread within a tap stays, and
+  the order sizes one cell a tap, so a layout whose taps lie further apart
+  than the nine sizes reach would stay above 25 ps.
+- Hold is thin in the slice: the sign-off command reads +3.9 ps at worst
+  (shift, FF), and the slice's `w_out_*` outputs carry hold buffers that
+  take their setup to +35.9 ps in the flow. The top's output hold margin at
+  the slices' pins is at least 17.0 ps, and flat hold is +8.2 ps (FF). The
+  register file's setup and hold times are now taken 10% larger, which
+  moved the slice's sign-off hold on release 1.2's layout from +5.5 to
+  +0.5 ps before the slice was laid out again.
+- Global route is over the adjusted capacity by 242 tracks on 228 edges
+  at the global route stage of 4eca1b6 (509 on 444 in release 1.2), all
+  with free tracks; detailed routing is clean.
 - The bus plan's stage spacing counts neither the height between a launch
   repeater and the chain nor the branches to the slice pins (review finding
-  DR-21): the worst transition on a planned net is 228 ps at SS
-  (`bus_repeater_184`), under Liberty's 320 ps and over the 200 ps aimed
-  at (207 ps in release 1.1).
+  DR-21): the worst transition on a planned net is 242 ps at SS
+  (`bus_repeater_248`, `make bus-nets-top` on 4eca1b6's layout), under
+  Liberty's 320 ps and over the 200 ps aimed at (228 ps in release 1.2).
 - The slice's `w_out_*` pins stand at its west end, beside the write FIFO,
   so the top's W path crosses a slice's width and the W budget is 600 ps.
 - For a SIZE wider than the bus the RTL steps subburst addresses by at most
@@ -135,26 +127,58 @@ release 1.0.1.
 - The slice's mutation check leaves one survivor: the test enable of one
   register file's write clock gate held high, which only clocks the macro
   in every cycle, a change of power that the locked bench cannot see.
+- The top's mutation check can draw the held-word crossing's settle count
+  held at 0 (survivor 109 in a run on 5770934). The sign-off bench sees
+  nothing at the pins, since zero-delay simulation captures either word
+  whole and the check runs on a flat netlist that the bench may not reach
+  into. The crossing's unit test (`make cdc-word`) and the held-word
+  monitor in `make sva` fail on that mutant (*lightship-axi
+  verification*).
 - The constraints name the top's chain that ends on `cfg_clk` flops
-  (`scan_out[27]`) by hand, while stitching picks it by location; the final
-  checks (scan outputs by clock) fail when the two disagree, which release
-  1.2's first top sign-off found as a `constrained` failure only after 2.7
-  hours. The top's lockup latch is allowed by the pattern `scan_lockup_*`
-  for the same reason.
+  (`scan_out[26]` in release 1.3) by hand, while stitching picks it by
+  location; the final checks (scan outputs by clock) fail when the two
+  disagree, as they did on release 1.3's first layout (chain 24 named,
+  chain 26 stitched). The top's lockup latch is allowed by the pattern
+  `scan_lockup_*` for the same reason.
 - The plain hand-off SDC carries each output's clock path credit as a number
   for that layout, mode and corner, so it must be written again with any new
   layout (`make handoff` does).
+- The top's release sign-off on 4eca1b6 fails `electrical`: ten pins on
+  the `test_mode` net near the east end, the clock gates' test enables of
+  the W skid and the AW output and a repair buffer feeding them, see up to
+  336 ps of slew at SS against Liberty's 320 ps, which the flow's repair
+  left. The layout needs a stronger drive on that net and the top's
+  sign-off a new run; the cause is not traced further.
+- The scan ports are timed in shift alone: func and mbist time no setup on
+  them, and the sign-off configuration lists the slices' scan inputs as a
+  static crossing, which the crossing check takes on its reason. Their hold
+  checks stay in every mode.
+- The top's planned repeaters and stock repair come to 4,665 against the
+  bound of 4,413: the slices' 48 chain nets, now 650 to 800 um long, add
+  planned repeaters that the bus plan does not count, and the stock repair
+  rose from 1,181 to 1,458.
+- The locked reference model expects a legal exclusive of burst type 3 to
+  leave as type 3, while the RTL and *lightship-axi interface* send it as
+  INCR. No bench case sends a type-3 exclusive, so no run compares them.
+- With a third of its bursts Non-modifiable (`+random_cache`), the
+  `workload` run writes 17.537 to 17.578 GB/s, below 17.6 GB/s; the cause
+  is not traced. The release figure is measured on AxCACHE 0011.
+- Flat timing counts a slice net whose record is missing from the slice's
+  parasitics as annotated where the top's parasitics cover the same flat
+  net, and the router's count covers the first corner, every corner reading
+  the same files. The slice's own sign-off reads its parasitics in full.
 
 ## Building
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command: sign-off of lock, design and bench at both levels, mutants, the slice flow through global placement, equivalence of its netlist, early constraint checks of both levels, the floorplan check, the four-state reset check, the protocol checkers in the simulator and the broken cases of the project's own checks |
+| `make ci` | the test command: sign-off of lock, design and bench at both levels, mutants, the slice flow through global placement, equivalence of its netlist, early constraint checks of both levels, the floorplan check, the four-state reset check, the held-word crossing's unit test, the protocol checkers in the simulator and the broken cases of the project's own checks |
 | `make handoff` | both levels from the checkout to GDS, and every hand-off view in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and plain SDC of each mode and corner, scan chain map) |
-| `make signoff` | `make handoff`, then the sign-off command at both levels, scan shift, the gate-level BIST run and its broken case, the four-state reset check, flat timing, the final checks, the repeater move report and the slice's power by class; it fails if any of them fails (`SIGNOFF_ARGS=--release` for a release) |
-| `make flat-timing-top`, `make final-checks` | flat timing across both levels in every mode; the project's own layout checks |
+| `make signoff` | `make handoff`, then the sign-off command at both levels, scan shift, the gate-level BIST run and its broken case, the four-state reset check, flat timing and its broken case, the final checks, the repeater move report and the slice's power by class; it fails if any of them fails (`SIGNOFF_ARGS=--release` for a release) |
+| `make flat-timing-top`, `make flat-timing-bad`, `make final-checks` | flat timing across both levels in every mode, failing on any driver with loads but no parasitics; its broken case (one slice net renamed); the project's own layout checks |
+| `make cdc-word` | the held-word crossing's unit test under source and destination resets, in both clock ratios and a locked one |
 | `make bus-nets-top`, `make repeater-moves-top` | transition and slack on the planned repeaters' nets; how far each planned repeater lies from its planned place (at most 10 um) |
-| `make sva`, `make sva-bad`, `make sva-limit` | the bench's runs with the protocol checkers bound in; each assertion failing on its broken case; the lowered stall limit |
+| `make sva`, `make sva-bad`, `make sva-limit` | the bench's runs with the protocol checkers and the held-word monitor bound in; each assertion failing on its broken case; the lowered stall limit |
 | `make register-file-power` | the slice's power by class from the sign-off runs, the register files by clock pins, other pins, leakage and allowance, and the enables' duty |
 | `make bist-gate`, `make bist-gate-bad` | BIST of all 32 macros on the routed netlists; a stuck bit flagged on exactly its macro |
 | `make pin-order`, `make bist-map`, `make scan-map` | the generated hand-off documents, from the final DEFs |
