@@ -40,14 +40,15 @@ slave and master ports and the ring are the specification's.
      -
    * - ``scan_en``, ``scan_in*``, ``scan_out*``
      - ``clk`` (the ring-ended chains' ``scan_out``: ``cfg_clk``)
-     - 0 to 200
-     - 0 to 200
+     - 0 to 200, hold only on ``scan_in*``
+     - 0 to 200, hold only
    * - ``rst_n``, ``cfg_rst_n``
      - ``clk``, ``cfg_clk``
      - asynchronous; release within 909 ps of the first synchronizer stage
      -
 
-In shift mode every port has 0 to 2000 ps of the 10 ns period, and the
+The scan ports carry shift data alone, so func and mbist time only their
+hold. In shift mode every port has 0 to 2000 ps of the 10 ns period, and the
 resets keep their bound.
 
 Slice

@@ -15,9 +15,8 @@ vision accelerator row to the north and the DSP cluster to the south.
 - Slave ports 0 to 3 (``s0_axi_*`` to ``s3_axi_*``) are on the north edge,
   each above its own slice, and ports 4 to 7 on the south edge.
 - The master port ``m_axi_*``, the ring ``cfg_*``, ``clk``, ``rst_n``,
-  ``cfg_clk``, ``cfg_rst_n`` and the static test pins are on the east edge.
-- The scan ports of each slice's three chains are on the edge beside that
-  slice; the top's six chains end on the east edge.
+  ``cfg_clk``, ``cfg_rst_n``, the static test pins and all 60 scan ports are
+  on the east edge, the slices' chains at its north end.
 - Signals route up to M7. M8 and M9 carry power and ground straps.
 
 Every pin of the block, with its edge, layer and location, is listed in

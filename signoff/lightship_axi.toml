@@ -41,7 +41,7 @@ reason = "the top's six chains are stitched by location after global placement, 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "the lockup latch where the one top chain that ends on cfg_clk flops passes from clk to cfg_clk; stitching names it after that chain, scan_in[27] in the layout of 295b20d and scan_in[24] before"
+reason = "the lockup latch where the one top chain that ends on cfg_clk flops passes from clk to cfg_clk; stitching names it after that chain, which follows the placement (chain 26 in release 1.3)"
 
 [[allow]]
 what = "constant_output"

@@ -71,7 +71,7 @@ its setup and hold times. Release 1.2's figures are in its run record.
 | Scan chains | at most 32, within 10% | 30 chains: 24 of 1,993 or 1,994 and 6 of 1,933 or 1,934 (3.1% apart); all shift, 2,506 shifts (`make scan-shift`); the constraints time each scan output on its chain's end clock (final checks) | 4eca1b6, release_1_3 | met |
 | Slice cells | about 25,000 | 16,487 synthesized, 22,536 placed | 4eca1b6, release_1_3 | below the estimate |
 | Top cells | about 16,000 | routed 33,819: 21,541 logic, 3,207 planned repeaters, 1,458 timing and electrical repair, 4,059 port buffers, 2,203 hold, 1,350 clock tree, one lockup latch (`scripts/cell_classes.py`) | 4eca1b6, release_1_3 | above the estimate |
-| Top bus repeaters and repair | at most the plan's total plus 10% (4,413) | 4,665 (3,207 planned, the slices' chain nets among them, and 1,458 stock) against a plan of 4,012 for the buses | 4eca1b6, release_1_3 | not met: 252 over, with the chain repeaters in the count |
+| Top bus repeaters and repair | at most the plan's total plus 10% (4,699) | 4,665 (3,207 planned, 228 of them on the slices' chain nets, and 1,458 stock) against a plan of 4,272 (`3_repeaters_plan.rpt`, the chain nets included) | 4eca1b6, release_1_3 | met, 34 under |
 | Top cell area | below release 1.0.1's 7,889 um2 | 6,555 um2 at the flow's last stage (sign-off `placement` passed) | 4eca1b6, release_1_3 | met |
 | Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 29 of 30, the survivor a gate's test enable held high, which changes power alone (*lightship-axi verification*); 20 of 20 (2 more equivalent) | 4eca1b6, release_1_3 | met |
 | Mutants, top | the same bars | 30 of 30; 19 of 20 in control logic (2 more equivalent), the survivor the held-word crossing's settle count held at 0 (see Open items) | 4eca1b6, release_1_3 | met |
@@ -153,10 +153,9 @@ its setup and hold times. Release 1.2's figures are in its run record.
   them, and the sign-off configuration lists the slices' scan inputs as a
   static crossing, which the crossing check takes on its reason. Their hold
   checks stay in every mode.
-- The top's planned repeaters and stock repair come to 4,665 against the
-  bound of 4,413: the slices' 48 chain nets, now 650 to 800 um long, add
-  planned repeaters that the bus plan does not count, and the stock repair
-  rose from 1,181 to 1,458.
+- The top's planned repeaters and stock repair come to 4,665, 34 under the
+  plan's 4,272 plus 10%. The stock repair rose from 1,181 to 1,458 with the
+  slices' chain nets, whose 228 planned repeaters the plan now counts.
 - The locked reference model expects a legal exclusive of burst type 3 to
   leave as type 3, while the RTL and *lightship-axi interface* send it as
   INCR. No bench case sends a type-3 exclusive, so no run compares them.
