@@ -203,9 +203,10 @@ the top's mean at FF. The slice meets every budget with a margin of its own
   slices of its column, and in a clean build the reset pipeline's path to
   ``u_slice2/rst_n`` took 354 ps, so we give the top 400 ps. The minimum
   stays 10 ps (below).
-- **Scan.** The chains' ends run to the top's east-edge pins, up to 650 um
-  away, and the top's own budget at those pins is 200 ps, so the slice takes
-  450 ps. The paths are only shifted in shift mode, but func times them too.
+- **Scan.** The chains' ends run to the top's east-edge pins, up to 800 um
+  away, and the slice takes 450 ps. The paths carry shift data alone, so the
+  top times their setup in shift only, with 2.0 ns of the 10 ns cycle, and
+  keeps their hold in every mode.
 - **Holds.** The slave inputs may see data 40 ps on the early side of our
   registers' clock, and every output must hold 50 ps after it. The slice
   repairs hold against both itself, which keeps the top's hold cells off the
