@@ -192,9 +192,10 @@ feeds some of them. The flow's repair left them; the layout needs a
 stronger drive there, and the top a new sign-off run. The top passed lock,
 size, structure, design, bench, equiv, coverage, rtl, gatesim, mutants (30
 of 30; 19 of 20 in control logic, survivor 109), lvs, grid, placement,
-macros, drc, parasitics, corners and slack (63 of 63); ``power``, ``ir``
-and the checks after them were still running at landing, so block power
-and the top's IR drop are not measured for this release.
+macros, drc, parasitics, corners, slack (63 of 63) and power (4 of 4);
+``ir`` and the checks after it were still running at landing, and the
+run's report, which holds the power figure, was not written, so block power
+and the top's IR drop are not read for this release.
 
 Not run or not met
 ------------------

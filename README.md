@@ -53,7 +53,7 @@ its setup and hold times. Release 1.2's figures are in its run record.
 | Test ports on the east edge (requirement 7) | every test port, `scan_in[29:0]` and `scan_out[29:0]` among them | all 60 scan ports on the east edge (`doc/pin_order_lightship_axi.rst`); the slices' 48 chain nets run along the edge rows behind planned repeaters | 4eca1b6, release_1_3 | met |
 | Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`); the broken case flags its stuck macro alone | 4eca1b6, release_1_3 | met |
 | Slice power, workload run | at most the plan's derived 18.90 mW plus 10% | 18.78 mW (release 1.2: 18.88) | 4eca1b6, release_1_3 (sign-off `power`) | met |
-| Block power, workload run | at least 40% below release 1.1's 329.88 mW | not measured: the top's sign-off had not reached `power` at landing (release 1.2: 162.57 mW on 295b20d's layout) | 4eca1b6, release_1_3 | open |
+| Block power, workload run | at least 40% below release 1.1's 329.88 mW | not read: the top's sign-off passed `power` (4 of 4 items) but had not written its report at landing (release 1.2: 162.57 mW on 295b20d's layout) | 4eca1b6, release_1_3 | open |
 | Slice timing, all modes and corners | 0 ps or more | setup +62.9 ps (func, SS), hold +3.9 ps (shift, FF); *estimate* on the register file paths | 4eca1b6, release_1_3 (sign-off `slack`) | met |
 | Top timing, all modes and corners | 0 ps or more | sign-off `slack` passed, 63 of 63 items; at the flow's last stage +77.3 ps (SS) and +9.7 ps (FF) | 4eca1b6, release_1_3 | met |
 | Flat timing across both levels | 0 ps or more, every driver with loads annotated | met in func, mbist and shift; setup +72.1 ps (func, SS), hold +8.2 ps (func and mbist, FF), *estimate*; 219,108 of 219,187 drivers annotated, the other 79 without loads (`make flat-timing-top`); the broken case fails (`make flat-timing-bad`) | 4eca1b6, release_1_3 | met |
@@ -78,7 +78,7 @@ its setup and hold times. Release 1.2's figures are in its run record.
 | Line and branch coverage | the sign-off command's bar: 90% | slice 99.74% and 99.70%; top passed with two branches left (`mbist_collar.sv:131`, `mbist_controller.sv:126`) | 4eca1b6, release_1_3 | met |
 | Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 13.7 ps (inputs, FF) | 4eca1b6, release_1_3 (`make handoff`) | met |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25), on the layout of 4eca1b6 in a clean checkout of e37161a, which renews two record figures that the release moved | e37161a, release_1_3 | met |
-| Sign-off, top | SIGNOFF PASS | failed `crossings` (24 unlisted: the slices' scan inputs) and `electrical` (slew on the `test_mode` net); passed lock, size, structure, design, bench, equiv, coverage, rtl, gatesim, mutants, lvs, grid, placement, macros, drc, parasitics, corners and slack; the rest was running at landing. With the static crossing entry of b8cfaf5, `crossings` passes 9 of 9 on the same layout (`--only crossings`) | 4eca1b6 and b8cfaf5, release_1_3 | open |
+| Sign-off, top | SIGNOFF PASS | failed `crossings` (24 unlisted: the slices' scan inputs) and `electrical` (slew on the `test_mode` net); passed lock, size, structure, design, bench, equiv, coverage, rtl, gatesim, mutants, lvs, grid, placement, macros, drc, parasitics, corners, slack and power (its figure is written with the run's report, which had not been written at landing); the rest was running at landing. With the static crossing entry of b8cfaf5, `crossings` passes 9 of 9 on the same layout (`--only crossings`) | 4eca1b6 and b8cfaf5, release_1_3 | open |
 
 ## Open items
 
