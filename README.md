@@ -149,6 +149,12 @@ its setup and hold times. Release 1.2's figures are in its run record.
   336 ps of slew at SS against Liberty's 320 ps, which the flow's repair
   left. The layout needs a stronger drive on that net and the top's
   sign-off a new run; the cause is not traced further.
+- The top's setup on the W skid's clock gate enables from `m_axi_wready`
+  moved between about +33 and +78 ps after the tree across trial layouts of
+  the scan port change that differed in small ways; release 1.3's layout
+  reads +77.3 ps at the flow's last stage.
+- *lightship-axi protocol model* gives the design's table as `OUTSTANDING`
+  (8) where the slice sets 16.
 - The scan ports are timed in shift alone: func and mbist time no setup on
   them, and the sign-off configuration lists the slices' scan inputs as a
   static crossing, which the crossing check takes on its reason. Their hold
