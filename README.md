@@ -152,7 +152,7 @@ its setup and hold times. Release 1.2's figures are in its run record.
 - The top's setup on the W skid's clock gate enables from `m_axi_wready`
   moved between about +33 and +78 ps after the tree across trial layouts of
   the scan port change that differed in small ways; release 1.3's layout
-  reads +77.3 ps at the flow's last stage.
+  has +77.3 ps of setup at worst at the flow's last stage.
 - *lightship-axi protocol model* gives the design's table as `OUTSTANDING`
   (8) where the slice sets 16.
 - The scan ports are timed in shift alone: func and mbist time no setup on
