@@ -43,7 +43,7 @@ $(TOP)/3_repeaters.odb: $(TOP)/3_stitch.odb $(call content,flow/lightship_axi/re
   $(call content,flow/lightship_axi/spine.tcl) $(call content,$(NET_LAYERS_HOOK))
 	$(TOP_ENV) $(PNR) flow/lightship_axi/repeaters.tcl > $(TOP)/3_repeaters.log 2>&1 || { tail -20 $(TOP)/3_repeaters.log; exit 1; }
 
-$(TOP)/4_repair.odb: $(TOP)/3_repeaters.odb $(call content,flow/lightship_axi/repair.tcl)
+$(TOP)/4_repair.odb: $(TOP)/3_repeaters.odb $(call content,flow/lightship_axi/repair.tcl) $(call content,flow/lightship_axi/test_trees.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/repair.tcl > $(TOP)/4_repair.log 2>&1 || { tail -20 $(TOP)/4_repair.log; exit 1; }
 
 $(TOP)/5_detail.odb: $(TOP)/4_repair.odb $(call content,flow/lightship_axi/detail_place.tcl)
@@ -56,11 +56,12 @@ $(TOP)/6_clock.odb: $(TOP)/5_detail.odb $(call content,flow/lightship_axi/clock.
 	$(TOP_ENV) $(PNR) flow/lightship_axi/clock.tcl > $(TOP)/6_clock.log 2>&1 || { tail -20 $(TOP)/6_clock.log; exit 1; }
 
 # ROUTING
-$(TOP)/7_global_route.odb: $(TOP)/6_clock.odb $(call content,flow/lightship_axi/global_route.tcl) \
+$(TOP)/7_global_route.odb: $(TOP)/6_clock.odb $(call content,flow/lightship_axi/global_route.tcl) $(call content,flow/lightship_axi/test_trees.tcl) \
   $(call content,flow/lightship_axi/spine.tcl) $(call content,flow/lightship_axi/clock_groups.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/global_route.tcl > $(TOP)/7_global_route.log 2>&1 || { tail -20 $(TOP)/7_global_route.log; exit 1; }
 
 $(TOP)/8_route.odb: $(TOP)/7_global_route.odb $(call content,flow/lightship_axi/route.tcl) $(call content,$(ROUTED_REPAIR_HOOK)) \
+  $(call content,flow/lightship_axi/test_trees.tcl) \
   $(call content,flow/lightship_axi/clock_groups.tcl)
 	$(TOP_ENV) $(PNR) flow/lightship_axi/route.tcl > $(TOP)/8_route.log 2>&1 || { tail -20 $(TOP)/8_route.log; exit 1; }
 

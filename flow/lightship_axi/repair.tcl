@@ -11,6 +11,8 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use *_ASAP7_75t_SL
+source flow/lightship_axi/test_trees.tcl
+size_test_trees $case_ports $test_tree_slew
 
 estimate_parasitics -placement
 report_stage 4_repair

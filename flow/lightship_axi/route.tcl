@@ -28,6 +28,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_route.spef
 read_spef $build/8_route.spef
 report_clock_groups $build/8_route_clock.rpt
+source flow/lightship_axi/test_trees.tcl
+report_test_trees $case_ports
 report_worst_slack -max
 report_worst_slack -min
 

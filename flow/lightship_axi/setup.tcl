@@ -45,6 +45,8 @@ set clock_setup_margin 70
 set hold_margin 5
 set port_buffer BUFx2_ASAP7_75t_L
 set case_ports {test_mode scan_en mbist_en}
+# Aim for the test pins' buffer trees on estimated wires, ps; Liberty allows 320.
+set test_tree_slew 160
 
 # BUS REPEATERS
 # The bus plan (*lightship-axi floorplan*, Spine buses) puts a BUFx4f at
