@@ -21,7 +21,7 @@ lightship_axi,power_mw,162.573
 lightship_axi,setup_slack_ns,0.076062
 lightship_axi,synth_cells,21594
 lightship_axi,timed_endpoints,85801
-lightship_axi,wire_length_um,885676
+lightship_axi,wire_length_um,939455
 port_slice,bench_idle_ar_latency_cycles,8
 port_slice,bench_idle_aw_latency_cycles,8
 port_slice,bench_idle_r_latency_cycles,9
