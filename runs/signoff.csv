@@ -12,8 +12,8 @@ lightship_axi,bench_write_gbytes_per_s,17.602
 lightship_axi,cell_area_um2,6504.95
 lightship_axi,core_area_um2,114056
 lightship_axi,die_area_um2,114970
-lightship_axi,excepted_endpoints,138
-lightship_axi,exceptions,19
+lightship_axi,excepted_endpoints,268
+lightship_axi,exceptions,21
 lightship_axi,hold_slack_ns,0.00976
 lightship_axi,max_delays_ns,0.909
 lightship_axi,period_ns,0.909
