@@ -519,7 +519,12 @@ repair builds their fanout trees, and the plan forecasts one buffer for
 every 32 sinks beyond the first group. The stock repair then runs on every net,
 the planned repeaters' own cells aside, so that a net that the rule leaves
 alone (a weak driver with many sinks within 70 um, say) still meets its
-limits.
+limits. The test pins' trees (``test_mode``, ``scan_en``, ``mbist_en``) are
+constants in every mode, which the timer gives no slew, so the repair only
+builds them; after the placement and global-route repairs each of their
+buffers is made larger, one size at a time, until no load sees more than
+160 ps on the estimate with the pins' case analysis lifted, the bus plan's
+fixed repeaters aside, and the routed stage reports their worst slew.
 
 *Register-to-register segments at SS.* Each is checked against the 909 ps
 period with the 30 ps setup uncertainty and the 5% late derate on data:
