@@ -106,55 +106,72 @@ Checks and targets
 Layout and sign-off
 -------------------
 
-The run: a clean checkout of 4eca1b6 beside the locked limits, built from
-nothing with ``make handoff`` (about 10 minutes for both levels), then the
-targets of ``make signoff`` with the release bars, the slice's and the top's
-sign-off side by side.
+Two runs, each from a clean checkout beside the locked limits, built from
+nothing with ``make handoff`` (about 15 minutes for both levels), then the
+targets of ``make signoff`` with the release bars.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2
-     - Release 1.3
+     - First run (4eca1b6)
+     - Release layout (6929131)
    * - top, flow's last stage, setup / hold
      - +69.8 / +9.7 ps (765397f)
      - +77.3 / +9.7 ps
+     - +81.2 / +10.1 ps
    * - top ``clk`` skew, SS / FF
      - 18.1 / 17.8 ps
      - 24.7 / 24.4 ps (28.1 ps as routed)
+     - 22.8 / 21.6 ps (28.1 ps as routed)
    * - flat timing, setup / hold
      - +73.4 / +6.5 ps
      - +72.1 / +8.2 ps
+     - +73.6 / +8.2 ps
    * - slice sign-off, setup / hold
      - +75.1 / +5.5 ps
      - +62.9 / +3.9 ps
+     - +62.9 / +3.9 ps (same slice layout)
    * - slice power
      - 18.88 mW
+     - 18.78 mW
      - 18.78 mW
    * - slice static IR drop
      - 0.32%
      - 0.22%
+     - 0.22%
    * - top cells, routed
      - 33,365
      - 33,819
+     - 33,706
    * - planned repeaters and stock repair
      - 2,942 and 1,181
+     - 3,207 and 1,458
      - 3,207 and 1,458
    * - global route overflow
      - 509 tracks on 444 edges
      - 242 tracks on 228 edges
+     - 242 tracks on 228 edges
    * - worst transition on a planned net, SS
      - 228 ps
      - 242 ps
+     - 216.5 ps
+   * - worst routed slew on the test pins' trees
+     - not reported
+     - not reported; sign-off read 336 ps
+     - 155.1 ps (``test_mode``)
 
-Scan shift passed on all 30 chains (2,506 shifts), the gate-level BIST
-passed all 32 macros in 1,289 cycles and its broken case flagged its stuck
-macro alone, the four-state check passed 82 of 82, flat timing was met in
-every mode with 219,108 of 219,187 drivers annotated (the other 79 have no
-loads), its broken case failed as it must, the repeater moves stayed within
-10 um and the final checks passed. All 18 plain hand-off SDC files read the
-same as the modes' own constraints.
+First run
+~~~~~~~~~
+
+A clean checkout of 4eca1b6. Scan shift passed on all 30 chains (2,506
+shifts), the gate-level BIST passed all 32 macros in 1,289 cycles and its
+broken case flagged its stuck macro alone, the four-state check passed 82
+of 82, flat timing was met in every mode with 219,108 of 219,187 drivers
+annotated (the other 79 have no loads), its broken case failed as it must,
+the repeater moves stayed within 10 um and the final checks passed. All 18
+plain hand-off SDC files read the same as the modes' own constraints.
 
 The slice's sign-off passed every check but ``record``, which failed on two
 figures that the release moved::
@@ -164,14 +181,9 @@ figures that the release moved::
 
 The ping and echo synchronizers add excepted endpoints, and the slice's die
 is 0.43 um wider with 481 more placed cells. Both figures were renewed by a
-record run of ``exceptions`` and ``routing`` (commit e37161a), and the slice's
-sign-off was run again with the release bars.
-
-The second run, in a clean checkout of e37161a on the same build, gave
-SIGNOFF PASS for the slice: 29 checks, record 25 of 25, mutants 29 of 30
-(survivor 16, as in release 1.2) and 20 of 20 in control logic, coverage
-99.74% of lines and 99.70% of branches, power 18.78 mW, static IR drop
-0.22%.
+record run of ``exceptions`` and ``routing`` (commit e37161a), and the
+slice's sign-off, run again with the release bars in a clean checkout of
+e37161a on the same build, gave SIGNOFF PASS.
 
 The top's sign-off failed ``crossings``::
 
@@ -180,7 +192,7 @@ The top's sign-off failed ``crossings``::
 With no setup timed in func and mbist, the slices' scan inputs count as
 asynchronous. The sign-off configuration now lists them as a static
 crossing (shift data alone, ``scan_en`` low), and ``crossings`` passed 9 of
-9 on the same layout (``--only crossings``).
+9 on the same layout (``--only crossings``, commit b8cfaf5).
 
 It also failed ``electrical`` on slew at SS in every mode::
 
@@ -188,20 +200,72 @@ It also failed ``electrical`` on slew at SS in every mode::
 
 The ten pins are on the ``test_mode`` net at the east end: the test enables
 of the W skid's and the AW output's clock gates and the repair buffer that
-feeds some of them. The flow's repair left them; the layout needs a
-stronger drive there, and the top a new sign-off run. The top passed lock,
-size, structure, design, bench, equiv, coverage, rtl, gatesim, mutants (30
-of 30; 19 of 20 in control logic, survivor 109), lvs, grid, placement,
-macros, drc, parasitics, corners, slack (63 of 63) and power (4 of 4);
-``ir`` and the checks after it were still running at landing, and the
-run's report, which holds the power figure, was not written, so block power
-and the top's IR drop are not read for this release.
+feeds some of them. The test pins are constants in every mode, and the
+timer gives a constant net no slew, so no repair of the flow saw these
+nets; the electrical repair had left them at its limit on estimated wires.
+The top passed lock through power before landing; ``ir`` and the checks
+after it did not finish.
+
+Release layout
+~~~~~~~~~~~~~~
+
+The flow now sizes the test pins' buffer trees after the placement and
+global-route repairs, for 160 ps on the estimate with their case analysis
+lifted while they are measured, and reports their worst routed slew
+(commit 6929131). On the database after the placement repair of a working
+build, the ``test_mode`` port buffer's loads went from 314 to 110 ps on
+the estimate (BUFx2 to BUFx6f). In the release layout the routed trees
+read 155.1 ps (``test_mode``), 140.7 ps (``scan_en``) and 140.5 ps
+(``mbist_en``) in the flow.
+
+A clean checkout of 6929131, built from nothing with ``make handoff``: the
+slice's layout is the same as the first run's (final DEF SHA-256
+``b42f0023c338b1e5``), and the top's final DEF is ``80e7fae49cec0182``.
+Stitching again ends chain 26 on ``cfg_clk`` (the chain maps are the same
+as the first run's). Scan shift passed on all 30 chains (2,506 shifts), the
+gate-level BIST passed all 32 macros in 1,289 cycles and its broken case
+flagged its stuck macro alone, the four-state check passed 82 of 82, flat
+timing was met in every mode with 218,995 of 219,074 drivers annotated (the
+other 79 have no loads), its broken case failed as it must, the repeater
+moves stayed within 1.6 um and the final checks passed. All 18 plain
+hand-off SDC files read the same as the modes' own constraints.
+
+The slice's sign-off in that checkout gave SIGNOFF PASS: 29 checks, record
+25 of 25, mutants 29 of 30 (survivor 16, as in release 1.2) and 20 of 20 in
+control logic, coverage 99.74% of lines and 99.70% of branches, power
+18.78 mW, static IR drop 0.22%.
+
+The top's record was renewed by two record runs: wire length 939,455 um
+from a run of ``routing`` on this layout (commit 6ae6c43), and 21
+exceptions covering 268 endpoints from a run of ``exceptions`` on a working
+build of the same RTL and constraints (commit f6ab460; release 1.2 recorded
+19 and 138). The func and mbist setup false paths on the 60 scan ports and
+the held-word crossings' ping and echo synchronizers add them. That run took
+about three hours, most of it in the timer's audits of the three modes, one
+mode at a time.
+
+The top's sign-off with the release bars ran twice on this build, in clean
+checkouts that differ from 6929131 in the top's record alone:
+
+- at 6ae6c43, started before the exception figures were known, so its
+  ``record`` check must fail on them. It passed lock, size, structure,
+  design, equiv, bench, rtl, coverage, gatesim, mutants (30 of 30; 19 of 20
+  in control logic, survivor 109 as before), crossings (9 of 9), placement,
+  lvs, drc, power, grid, parasitics, electrical (19 of 19; the worst slew
+  at SS, 227.6 ps in every mode, is on a logic gate's input), corners, slack (63 of 63),
+  macros and ir (0.70% on VDD, 0.69% on VSS, from the solver's logs);
+- at f6ab460, the release run proper, which had passed the same 22 checks
+  when this record was written.
+
+Both were in the audits of exceptions, clocks, constrained and sdc at
+landing; routing, levels, goals and record come after them.
 
 Not run or not met
 ------------------
 
-- The top is not signed off (above), and ``make register-file-power``,
-  which reads both sign-off runs, was not run.
+- The top's release sign-off had not ended at landing (above); block power
+  is not read, and ``make register-file-power``, which reads both sign-off
+  runs, was not run.
 - The top's stock repair rose from 1,181 to 1,458; with the 3,207 planned
   repeaters (228 on the slices' chain nets) it comes to 4,665, 34 under the
   plan's 4,272 plus 10%.

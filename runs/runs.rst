@@ -343,6 +343,19 @@ is an estimate.
      - 3,705 slice
      - 4eca1b6, RTL frozen at 5770934
      - release_1_3
+   * - both levels, release 1.3 laid out again with the test pins' trees sized
+     - make handoff and the targets of make signoff from 6929131: every
+       project check passes; SIGNOFF PASS for the slice; the top's record
+       renewed (f6ab460) and its sign-off with the release bars past 22
+       checks, electrical among them, the audits running at landing
+     - 62.9 slice, 81.2 top (flow's last stage), 73.6 flat
+     - 0
+     - 3.9 slice, 10.1 top (flow's last stage), 8.2 flat
+     - 242 at global route (228 edges over the adjusted capacity)
+     - 0
+     - 3,705 slice
+     - 6929131, RTL frozen at 5770934
+     - release_1_3
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.

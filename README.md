@@ -12,7 +12,7 @@ of the configuration ring and scan chains.
 
 ![routed top](runs/lightship_axi_routed.png)
 
-Release 1.3 (commit 4eca1b6, *Release 1.3: Non-modifiable bursts, reset
+Release 1.3 (commit f6ab460, *Release 1.3: Non-modifiable bursts, reset
 entry, held words and stated checks*, `runs/release_1_3.rst`) keeps a
 Non-modifiable burst of up to 16 beats whole, as AXI4 requires, lets the stall
 monitor's assertions pass a WVALID that a master drops at the reset pin, and
@@ -20,10 +20,14 @@ makes the held-word crossings load no word after a source reset until a ping
 has made two round trips through the destination. All 60 scan ports now
 stand on the east edge with the other test ports, the register file's setup
 and hold checks are taken 10% larger as its typical-only view asks, and flat
-timing fails on any driver left without parasitics. Its release run gave
-SIGNOFF PASS for the slice, but release 1.3 is not signed off at the top:
-the top's sign-off failed `crossings`, which the sign-off configuration now
-answers, and `electrical`, which needs a change of layout (see Open items).
+timing fails on any driver left without parasitics. The release layout is
+built from nothing at 6929131, whose flow sizes the test pins' buffer trees;
+the slice's sign-off on it gave SIGNOFF PASS. The top's release sign-off is
+not complete: a run on the same layout in a clean checkout of 6ae6c43,
+whose record still held release 1.2's exception figures, passed every check
+it had finished (electrical, slack, power and ir among them), and the run in
+a clean checkout of f6ab460 with the renewed record was still running at
+landing (see Open items).
 Release 1.2 (commit 4d78543, *Release 1.2: gated register file clocks*,
 `runs/release_1_2.rst`) gated each register file port's clock, which took
 the slice's power from 39.79 to 18.88 mW; its top was not signed off.
@@ -33,12 +37,14 @@ Release 1.1 (commit a77765a, *Top: clock skew by cause*) and release 1.0.1
 ## Targets and measured results
 
 Figures name the commit of the design they were measured on and the run
-record in `runs/` that holds them. Rows naming 4eca1b6 come from release
+record in `runs/` that holds them. Rows naming 6929131 come from release
 1.3's run (*Release 1.3: Non-modifiable bursts, reset entry, held words and
 stated checks*, `runs/release_1_3.rst`): a clean checkout of that commit
 beside the locked limits, built from nothing with `make handoff`, then the
-targets of `make signoff` with the release bars, the two sign-off runs side
-by side. The figures marked *estimate* rest on the register file's
+targets of `make signoff` with the release bars; the top's sign-off ran in
+clean checkouts of 6ae6c43 and f6ab460 on that build, which differ from
+6929131 in the top's record alone. Rows naming 4eca1b6 come from the first
+run of release 1.3 on the same RTL. The figures marked *estimate* rest on the register file's
 typical-only view, which the constraints derate by 10% on its delays and
 its setup and hold times. Release 1.2's figures are in its run record.
 
@@ -51,37 +57,44 @@ its setup and hold times. Release 1.2's figures are in its run record.
 | Non-modifiable bursts of up to 16 beats unsplit (AXI4, A4.3.1) | one request with the burst's own address, LEN and type | the three requests of `bursts` leave as one request each, and Non-modifiable bursts of every type pass in every random run | 4eca1b6, release_1_3 (bench) | met |
 | Held word stable through a source reset | no word loaded while a capture may be pending | none in 1,000 rounds each of fast, slow and locked 6:1 clocks (`make cdc-word`); none in the bench's runs (held-word monitor, `make sva`) | 4eca1b6, release_1_3 | met |
 | Test ports on the east edge (requirement 7) | every test port, `scan_in[29:0]` and `scan_out[29:0]` among them | all 60 scan ports on the east edge (`doc/pin_order_lightship_axi.rst`); the slices' 48 chain nets run along the edge rows behind planned repeaters | 4eca1b6, release_1_3 | met |
-| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`); the broken case flags its stuck macro alone | 4eca1b6, release_1_3 | met |
-| Slice power, workload run | at most the plan's derived 18.90 mW plus 10% | 18.78 mW (release 1.2: 18.88) | 4eca1b6, release_1_3 (sign-off `power`) | met |
-| Block power, workload run | at least 40% below release 1.1's 329.88 mW | not read: the top's sign-off passed `power` (4 of 4 items) but had not written its report at landing (release 1.2: 162.57 mW on 295b20d's layout) | 4eca1b6, release_1_3 | open |
-| Slice timing, all modes and corners | 0 ps or more | setup +62.9 ps (func, SS), hold +3.9 ps (shift, FF); *estimate* on the register file paths | 4eca1b6, release_1_3 (sign-off `slack`) | met |
-| Top timing, all modes and corners | 0 ps or more | sign-off `slack` passed, 63 of 63 items; at the flow's last stage +77.3 ps (SS) and +9.7 ps (FF) | 4eca1b6, release_1_3 | met |
-| Flat timing across both levels | 0 ps or more, every driver with loads annotated | met in func, mbist and shift; setup +72.1 ps (func, SS), hold +8.2 ps (func and mbist, FF), *estimate*; 219,108 of 219,187 drivers annotated, the other 79 without loads (`make flat-timing-top`); the broken case fails (`make flat-timing-bad`) | 4eca1b6, release_1_3 | met |
-| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 73.3 ps, input hold 31.9 ps, output setup 14.6 ps, output hold 17.0 ps | 4eca1b6, release_1_3 (final checks) | met |
-| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (releases 1.1 and 1.2) | 24.7 ps at SS, 24.4 ps at FF | 4eca1b6, release_1_3 (final checks) | met |
-| Slice clock skew | at most 15 ps | 14.6 ps at SS, 9.7 ps at FF; register files 25.8 ps (SS) and 17.0 ps (FF) ahead of the flops' mean; insertion 201.3 ps (SS), 117.8 ps (FF) | 4eca1b6, release_1_3 (final checks) | met |
-| Slice static IR drop | 1% of the 3% | 0.22% (VSS; VDD 0.21%) | 4eca1b6, release_1_3 (sign-off `ir`) | met |
-| Top static IR drop | 2% of the 3% | not measured: the top's sign-off had not reached `ir` at landing (release 1.2: 0.70% on ef29827's layout) | 4eca1b6, release_1_3 | open |
-| Macro paths, setup slack with collars | at least 45 ps | 378.3 ps worst (mbist, into the macro), *estimate* | 4eca1b6, release_1_3 (final checks) | met |
-| Register file clock gate enables, setup slack | at least 45 ps in func and mbist at SS | 485.7 ps worst (func); macro clock pin slew 43.3 ps at worst against the 227 ps that the macro's typical tables reach | 4eca1b6, release_1_3 (final checks) | met |
-| SLVT share | at most 28% of cells | slice 0.3%, top 0.9% | 4eca1b6, release_1_3 (final checks) | met |
-| Channels between slices | at most 12 um | 4.536 um | 4eca1b6, release_1_3 (final checks) | met |
-| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | 4eca1b6, release_1_3 | met |
-| Slice start utilization | 54% | 54.4% at the floorplan, 68.3% routed | 4eca1b6, release_1_3 (final checks) | met |
-| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,993 or 1,994 and 6 of 1,933 or 1,934 (3.1% apart); all shift, 2,506 shifts (`make scan-shift`); the constraints time each scan output on its chain's end clock (final checks) | 4eca1b6, release_1_3 | met |
-| Slice cells | about 25,000 | 16,487 synthesized, 22,536 placed | 4eca1b6, release_1_3 | below the estimate |
-| Top cells | about 16,000 | routed 33,819: 21,541 logic, 3,207 planned repeaters, 1,458 timing and electrical repair, 4,059 port buffers, 2,203 hold, 1,350 clock tree, one lockup latch (`scripts/cell_classes.py`) | 4eca1b6, release_1_3 | above the estimate |
-| Top bus repeaters and repair | at most the plan's total plus 10% (4,699) | 4,665 (3,207 planned, 228 of them on the slices' chain nets, and 1,458 stock) against a plan of 4,272 (`3_repeaters_plan.rpt`, the chain nets included) | 4eca1b6, release_1_3 | met, 34 under |
-| Top cell area | below release 1.0.1's 7,889 um2 | 6,555 um2 at the flow's last stage (sign-off `placement` passed) | 4eca1b6, release_1_3 | met |
-| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 29 of 30, the survivor a gate's test enable held high, which changes power alone (*lightship-axi verification*); 20 of 20 (2 more equivalent) | 4eca1b6, release_1_3 | met |
-| Mutants, top | the same bars | 30 of 30; 19 of 20 in control logic (2 more equivalent), the survivor the held-word crossing's settle count held at 0 (see Open items) | 4eca1b6, release_1_3 | met |
-| Line and branch coverage | the sign-off command's bar: 90% | slice 99.74% and 99.70%; top passed with two branches left (`mbist_collar.sv:131`, `mbist_controller.sv:126`) | 4eca1b6, release_1_3 | met |
-| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 13.7 ps (inputs, FF) | 4eca1b6, release_1_3 (`make handoff`) | met |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25), on the layout of 4eca1b6 in a clean checkout of e37161a, which renews two record figures that the release moved | e37161a, release_1_3 | met |
-| Sign-off, top | SIGNOFF PASS | failed `crossings` (24 unlisted: the slices' scan inputs) and `electrical` (slew on the `test_mode` net); passed lock, size, structure, design, bench, equiv, coverage, rtl, gatesim, mutants, lvs, grid, placement, macros, drc, parasitics, corners, slack and power (its figure is written with the run's report, which had not been written at landing); the rest was running at landing. With the static crossing entry of b8cfaf5, `crossings` passes 9 of 9 on the same layout (`--only crossings`) | 4eca1b6 and b8cfaf5, release_1_3 | open |
+| Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`); the broken case flags its stuck macro alone | 6929131, release_1_3 | met |
+| Slice power, workload run | at most the plan's derived 18.90 mW plus 10% | 18.78 mW (release 1.2: 18.88) | 6929131, release_1_3 (sign-off `power`) | met |
+| Block power, workload run | at least 40% below release 1.1's 329.88 mW | not read: the top's sign-off passed `power` (4 of 4 items) in both runs, but its figure is written with the run's report, which neither run had written at landing (release 1.2: 162.57 mW on 295b20d's layout) | 6929131, release_1_3 | open |
+| Slice timing, all modes and corners | 0 ps or more | setup +62.9 ps (func, SS), hold +3.9 ps (shift, FF); *estimate* on the register file paths | 6929131, release_1_3 (sign-off `slack`) | met |
+| Top timing, all modes and corners | 0 ps or more | sign-off `slack` passed, 63 of 63 items; at the flow's last stage +81.2 ps (SS) and +10.1 ps (FF) | 6929131, release_1_3 | met |
+| Flat timing across both levels | 0 ps or more, every driver with loads annotated | met in func, mbist and shift; setup +73.6 ps (func, SS), hold +8.2 ps (every mode, FF), *estimate*; 218,995 of 219,074 drivers annotated, the other 79 without loads (`make flat-timing-top`); the broken case fails (`make flat-timing-bad`) | 6929131, release_1_3 | met |
+| Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 71.0 ps, input hold 30.3 ps, output setup 18.2 ps, output hold 16.7 ps | 6929131, release_1_3 (final checks) | met |
+| Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (releases 1.1 and 1.2) | 22.8 ps at SS, 21.6 ps at FF | 6929131, release_1_3 (final checks) | met |
+| Slice clock skew | at most 15 ps | 14.6 ps at SS, 9.7 ps at FF; register files 25.8 ps (SS) and 17.0 ps (FF) ahead of the flops' mean; insertion 201.3 ps (SS), 117.8 ps (FF) | 6929131, release_1_3 (final checks) | met |
+| Slice static IR drop | 1% of the 3% | 0.22% (VSS; VDD 0.21%) | 6929131, release_1_3 (sign-off `ir`) | met |
+| Top static IR drop | 2% of the 3% | 0.70% (VDD; VSS 0.69%), sign-off `ir` passed, read from its solver's log of the run at 6ae6c43 | 6929131, release_1_3 (sign-off `ir`) | met |
+| Macro paths, setup slack with collars | at least 45 ps | 378.3 ps worst (mbist, into the macro), *estimate* | 6929131, release_1_3 (final checks) | met |
+| Register file clock gate enables, setup slack | at least 45 ps in func and mbist at SS | 485.7 ps worst (func); macro clock pin slew 43.3 ps at worst against the 227 ps that the macro's typical tables reach | 6929131, release_1_3 (final checks) | met |
+| SLVT share | at most 28% of cells | slice 0.3%, top 0.9% | 6929131, release_1_3 (final checks) | met |
+| Channels between slices | at most 12 um | 4.536 um | 6929131, release_1_3 (final checks) | met |
+| Strip aspect ratio | about 4.5:1 | 719.28 x 159.84 um, 4.50:1 | 6929131, release_1_3 | met |
+| Slice start utilization | 54% | 54.4% at the floorplan, 68.3% routed | 6929131, release_1_3 (final checks) | met |
+| Scan chains | at most 32, within 10% | 30 chains: 24 of 1,993 or 1,994 and 6 of 1,933 or 1,934 (3.1% apart); all shift, 2,506 shifts (`make scan-shift`); the constraints time each scan output on its chain's end clock (final checks) | 6929131, release_1_3 | met |
+| Slice cells | about 25,000 | 16,487 synthesized, 22,536 placed | 6929131, release_1_3 | below the estimate |
+| Top cells | about 16,000 | routed 33,706: 21,541 logic, 3,207 planned repeaters, 1,458 timing and electrical repair, 4,059 port buffers, 2,090 hold, 1,350 clock tree, one lockup latch (`scripts/cell_classes.py`) | 6929131, release_1_3 | above the estimate |
+| Top bus repeaters and repair | at most the plan's total plus 10% (4,699) | 4,665 (3,207 planned, 228 of them on the slices' chain nets, and 1,458 stock) against a plan of 4,272 (`3_repeaters_plan.rpt`, the chain nets included) | 6929131, release_1_3 | met, 34 under |
+| Top cell area | below release 1.0.1's 7,889 um2 | 6,547 um2 at the flow's last stage (sign-off `placement` passed) | 6929131, release_1_3 | met |
+| Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 29 of 30, the survivor a gate's test enable held high, which changes power alone (*lightship-axi verification*); 20 of 20 (2 more equivalent) | 6929131, release_1_3 | met |
+| Mutants, top | the same bars | 30 of 30; 19 of 20 in control logic (2 more equivalent), the survivor the held-word crossing's settle count held at 0 (see Open items) | 6929131, release_1_3 | met |
+| Line and branch coverage | the sign-off command's bar: 90% | slice 99.74% and 99.70%; top passed with two branches left (`mbist_collar.sv:131`, `mbist_controller.sv:126`) | 6929131, release_1_3 | met |
+| Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 13.9 ps (inputs, FF) | 6929131, release_1_3 (`make handoff`) | met |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25), in a clean checkout of 6929131 built from nothing (the same slice layout passed at e37161a) | 6929131, release_1_3 | met |
+| Sign-off, top | SIGNOFF PASS | not complete. The run at 6ae6c43 (record with release 1.2's exception figures) passed lock, size, structure, design, equiv, bench, rtl, coverage, gatesim, mutants, crossings, placement, lvs, drc, power, grid, parasitics, electrical (19 of 19), corners, slack (63 of 63), macros and ir; exceptions, clocks, constrained, sdc, routing, levels, goals and record were running at landing. The release run at f6ab460 had passed the same checks up to ir and was running. On 4eca1b6 the top had failed `crossings` and `electrical` (slew on the `test_mode` net) | 6ae6c43 and f6ab460, release_1_3 | open |
 
 ## Open items
 
+- Release 1.3's top is not signed off at landing. Its release sign-off in a
+  clean checkout of f6ab460 had passed 22 checks and was in the timer's
+  audits (exceptions, clocks, constrained, sdc), which take about 25 to 40
+  minutes a mode, one mode at a time; the run at 6ae6c43, whose record held
+  release 1.2's exception figures and must fail `record`, had reached the
+  same point. `make register-file-power`, which reads both sign-off
+  reports, was not run, and block power is not read.
 - The trunk's rule is double spacing at the least width: M6 and M7 allow no
   0.064 um wire (their width tables list 0.032, 0.16, 0.288, 0.416 and
   0.544 um), so double width cannot be held, and a rule of 0.16 um routed
@@ -93,8 +106,8 @@ its setup and hold times. Release 1.2's figures are in its run record.
 - The top's `clk` skew rests on a routed change order that resizes the
   cells driving the tap trees (*lightship-axi floorplan*, Clock record). In
   release 1.3 the routed spread before it was 28.1 ps, the order predicted
-  24.5 ps and the final checks read 24.7 ps at SS and 24.4 ps at FF, within
-  0.6 ps of the 25 ps target. The builder's spread within a tap stays, and
+  22.7 ps and the final checks read 22.8 ps at SS and 21.6 ps at FF, within
+  2.2 ps of the 25 ps target. The builder's spread within a tap stays, and
   the order sizes one cell a tap, so a layout whose taps lie further apart
   than the nine sizes reach would stay above 25 ps.
 - Hold is thin in the slice: the sign-off command reads +3.9 ps at worst
@@ -105,12 +118,12 @@ its setup and hold times. Release 1.2's figures are in its run record.
   moved the slice's sign-off hold on release 1.2's layout from +5.5 to
   +0.5 ps before the slice was laid out again.
 - Global route is over the adjusted capacity by 242 tracks on 228 edges
-  at the global route stage of 4eca1b6 (509 on 444 in release 1.2), all
+  at the global route stage of 6929131 (509 on 444 in release 1.2), all
   with free tracks; detailed routing is clean.
 - The bus plan's stage spacing counts neither the height between a launch
   repeater and the chain nor the branches to the slice pins (review finding
-  DR-21): the worst transition on a planned net is 242 ps at SS
-  (`bus_repeater_248`, `make bus-nets-top` on 4eca1b6's layout), under
+  DR-21): the worst transition on a planned net is 216.5 ps at SS
+  (`bus_repeater_248`, `make bus-nets-top` on 6929131's layout), under
   Liberty's 320 ps and over the 200 ps aimed at (228 ps in release 1.2).
 - The slice's `w_out_*` pins stand at its west end, beside the write FIFO,
   so the top's W path crosses a slice's width and the W budget is 600 ps.
@@ -143,16 +156,11 @@ its setup and hold times. Release 1.2's figures are in its run record.
 - The plain hand-off SDC carries each output's clock path credit as a number
   for that layout, mode and corner, so it must be written again with any new
   layout (`make handoff` does).
-- The top's release sign-off on 4eca1b6 fails `electrical`: ten pins on
-  the `test_mode` net near the east end, the clock gates' test enables of
-  the W skid and the AW output and a repair buffer feeding them, see up to
-  336 ps of slew at SS against Liberty's 320 ps, which the flow's repair
-  left. The layout needs a stronger drive on that net and the top's
-  sign-off a new run; the cause is not traced further.
 - The top's setup on the W skid's clock gate enables from `m_axi_wready`
   moved between about +33 and +78 ps after the tree across trial layouts of
-  the scan port change that differed in small ways; release 1.3's layout
-  has +77.3 ps of setup at worst at the flow's last stage.
+  the scan port change that differed in small ways (a working build of the
+  same floorplan ended at +45.0 ps); release 1.3's layout has +81.2 ps of
+  setup at worst at the flow's last stage.
 - *lightship-axi protocol model* gives the design's table as `OUTSTANDING`
   (8) where the slice sets 16.
 - The scan ports are timed in shift alone: func and mbist time no setup on
