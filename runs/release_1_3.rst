@@ -253,19 +253,26 @@ checkouts that differ from 6929131 in the top's record alone:
   in control logic, survivor 109 as before), crossings (9 of 9), placement,
   lvs, drc, power, grid, parasitics, electrical (19 of 19; the worst slew
   at SS, 227.6 ps in every mode, is on a logic gate's input), corners, slack (63 of 63),
-  macros and ir (0.70% on VDD, 0.69% on VSS, from the solver's logs);
-- at f6ab460, the release run proper, which had passed the same 22 checks
-  when this record was written.
+  macros, ir (0.70% on VDD, 0.69% on VSS), exceptions, clocks,
+  constrained, sdc, routing, levels and goals, and ended SIGNOFF FAIL on
+  ``record`` alone, after 3 hours 46 minutes::
 
-Both were in the audits of exceptions, clocks, constrained and sdc at
-landing; routing, levels, goals and record come after them.
+    fail excepted_endpoints: 268, recorded as 138 (within 0.02)
+    fail exceptions: 21, recorded as 19 (within 0.02)
+
+  Its other 23 record figures passed: setup +75.0 ps, hold +10.1 ps, block
+  power 161.72 mW (162.57 recorded; 51.0% below release 1.1's 329.88 mW),
+  cell area 6,546.5 um2, 21,618 synthesized cells, 85,735 timed endpoints,
+  wire length 939,455 um;
+- at f6ab460, the release run proper, whose record holds 21 and 268. It had
+  passed the same 22 checks up to ir and was in the audits of exceptions,
+  clocks, constrained and sdc when this record was written.
 
 Not run or not met
 ------------------
 
-- The top's release sign-off had not ended at landing (above); block power
-  is not read, and ``make register-file-power``, which reads both sign-off
-  runs, was not run.
+- The top's release sign-off had not ended at landing (above), and ``make
+  register-file-power``, which reads both sign-off runs, was not run.
 - The top's stock repair rose from 1,181 to 1,458; with the 3,207 planned
   repeaters (228 on the slices' chain nets) it comes to 4,665, 34 under the
   plan's 4,272 plus 10%.
