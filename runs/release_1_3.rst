@@ -264,15 +264,19 @@ checkouts that differ from 6929131 in the top's record alone:
   power 161.72 mW (162.57 recorded; 51.0% below release 1.1's 329.88 mW),
   cell area 6,546.5 um2, 21,618 synthesized cells, 85,735 timed endpoints,
   wire length 939,455 um;
-- at f6ab460, the release run proper, whose record holds 21 and 268. It had
-  passed the same 22 checks up to ir and was in the audits of exceptions,
-  clocks, constrained and sdc when this record was written.
+- at f6ab460, the release run proper, whose record holds 21 and 268. It
+  gave SIGNOFF PASS: 30 checks passed, record 25 of 25, after 3 hours 30 minutes, the
+  same figures as the run at 6ae6c43::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lightship_axi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make register-file-power`` on the two release runs: slice 18.775 mW,
+register file clock pins 2.772 mW, block as run and derived 161.717 mW.
 
 Not run or not met
 ------------------
 
-- The top's release sign-off had not ended at landing (above), and ``make
-  register-file-power``, which reads both sign-off runs, was not run.
 - The top's stock repair rose from 1,181 to 1,458; with the 3,207 planned
   repeaters (228 on the slices' chain nets) it comes to 4,665, 34 under the
   plan's 4,272 plus 10%.

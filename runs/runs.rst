@@ -346,8 +346,7 @@ is an estimate.
    * - both levels, release 1.3 laid out again with the test pins' trees sized
      - make handoff and the targets of make signoff from 6929131: every
        project check passes; SIGNOFF PASS for the slice; the top's record
-       renewed (f6ab460) and its sign-off with the release bars past 22
-       checks, electrical among them, the audits running at landing
+       renewed and SIGNOFF PASS for the top with the release bars (f6ab460)
      - 62.9 slice, 81.2 top (flow's last stage), 73.6 flat
      - 0
      - 3.9 slice, 10.1 top (flow's last stage), 8.2 flat

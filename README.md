@@ -22,12 +22,9 @@ stand on the east edge with the other test ports, the register file's setup
 and hold checks are taken 10% larger as its typical-only view asks, and flat
 timing fails on any driver left without parasitics. The release layout is
 built from nothing at 6929131, whose flow sizes the test pins' buffer trees;
-the slice's sign-off on it gave SIGNOFF PASS. The top's release sign-off is
-not complete: a run on the same layout in a clean checkout of 6ae6c43,
-whose record still held release 1.2's exception figures, failed `record`
-on those two figures alone and passed the other 29 checks, and the run in
-a clean checkout of f6ab460 with the renewed record was still running at
-landing (see Open items).
+the slice's sign-off on it gave SIGNOFF PASS, and the top's release
+sign-off in a clean checkout of f6ab460, which renews the top's record,
+gave SIGNOFF PASS.
 Release 1.2 (commit 4d78543, *Release 1.2: gated register file clocks*,
 `runs/release_1_2.rst`) gated each register file port's clock, which took
 the slice's power from 39.79 to 18.88 mW; its top was not signed off.
@@ -43,7 +40,7 @@ stated checks*, `runs/release_1_3.rst`): a clean checkout of that commit
 beside the locked limits, built from nothing with `make handoff`, then the
 targets of `make signoff` with the release bars; the top's sign-off ran in
 clean checkouts of 6ae6c43 and f6ab460 on that build, which differ from
-6929131 in the top's record alone. Rows naming 4eca1b6 come from the first
+6929131 in the top's record alone, and f6ab460's run is the release's. Rows naming 4eca1b6 come from the first
 run of release 1.3 on the same RTL. The figures marked *estimate* rest on the register file's
 typical-only view, which the constraints derate by 10% on its delays and
 its setup and hold times. Release 1.2's figures are in its run record.
@@ -59,15 +56,15 @@ its setup and hold times. Release 1.2's figures are in its run record.
 | Test ports on the east edge (requirement 7) | every test port, `scan_in[29:0]` and `scan_out[29:0]` among them | all 60 scan ports on the east edge (`doc/pin_order_lightship_axi.rst`); the slices' 48 chain nets run along the edge rows behind planned repeaters | 4eca1b6, release_1_3 | met |
 | Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`); the broken case flags its stuck macro alone | 6929131, release_1_3 | met |
 | Slice power, workload run | at most the plan's derived 18.90 mW plus 10% | 18.78 mW (release 1.2: 18.88) | 6929131, release_1_3 (sign-off `power`) | met |
-| Block power, workload run | at least 40% below release 1.1's 329.88 mW | 161.72 mW, 51.0% below (register files 150.20 mW, *estimate*; release 1.2: 162.57 mW) | 6929131, release_1_3 (sign-off `power`, run at 6ae6c43) | met |
+| Block power, workload run | at least 40% below release 1.1's 329.88 mW | 161.72 mW, 51.0% below (register files 150.20 mW, *estimate*; release 1.2: 162.57 mW) | 6929131, release_1_3 (sign-off `power`, run at f6ab460) | met |
 | Slice timing, all modes and corners | 0 ps or more | setup +62.9 ps (func, SS), hold +3.9 ps (shift, FF); *estimate* on the register file paths | 6929131, release_1_3 (sign-off `slack`) | met |
-| Top timing, all modes and corners | 0 ps or more | sign-off setup +75.0 ps, hold +10.1 ps (`slack` 63 of 63 items); at the flow's last stage +81.2 ps (SS) and +10.1 ps (FF) | 6929131, release_1_3 (run at 6ae6c43) | met |
+| Top timing, all modes and corners | 0 ps or more | sign-off setup +75.0 ps, hold +10.1 ps (`slack` 63 of 63 items); at the flow's last stage +81.2 ps (SS) and +10.1 ps (FF) | 6929131, release_1_3 (run at f6ab460) | met |
 | Flat timing across both levels | 0 ps or more, every driver with loads annotated | met in func, mbist and shift; setup +73.6 ps (func, SS), hold +8.2 ps (every mode, FF), *estimate*; 218,995 of 219,074 drivers annotated, the other 79 without loads (`make flat-timing-top`); the broken case fails (`make flat-timing-bad`) | 6929131, release_1_3 | met |
 | Slice port budgets, every copy, R0 and MX | the slice's own budgets | met; worst margins input setup 71.0 ps, input hold 30.3 ps, output setup 18.2 ps, output hold 16.7 ps | 6929131, release_1_3 (final checks) | met |
 | Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (releases 1.1 and 1.2) | 22.8 ps at SS, 21.6 ps at FF | 6929131, release_1_3 (final checks) | met |
 | Slice clock skew | at most 15 ps | 14.6 ps at SS, 9.7 ps at FF; register files 25.8 ps (SS) and 17.0 ps (FF) ahead of the flops' mean; insertion 201.3 ps (SS), 117.8 ps (FF) | 6929131, release_1_3 (final checks) | met |
 | Slice static IR drop | 1% of the 3% | 0.22% (VSS; VDD 0.21%) | 6929131, release_1_3 (sign-off `ir`) | met |
-| Top static IR drop | 2% of the 3% | 0.70% (VDD; VSS 0.69%), *estimate* | 6929131, release_1_3 (sign-off `ir`, run at 6ae6c43) | met |
+| Top static IR drop | 2% of the 3% | 0.70% (VDD; VSS 0.69%), *estimate* | 6929131, release_1_3 (sign-off `ir`, run at f6ab460) | met |
 | Macro paths, setup slack with collars | at least 45 ps | 378.3 ps worst (mbist, into the macro), *estimate* | 6929131, release_1_3 (final checks) | met |
 | Register file clock gate enables, setup slack | at least 45 ps in func and mbist at SS | 485.7 ps worst (func); macro clock pin slew 43.3 ps at worst against the 227 ps that the macro's typical tables reach | 6929131, release_1_3 (final checks) | met |
 | SLVT share | at most 28% of cells | slice 0.3%, top 0.9% | 6929131, release_1_3 (final checks) | met |
@@ -84,17 +81,10 @@ its setup and hold times. Release 1.2's figures are in its run record.
 | Line and branch coverage | the sign-off command's bar: 90% | slice 99.74% and 99.70%; top passed with two branches left (`mbist_collar.sv:131`, `mbist_controller.sv:126`) | 6929131, release_1_3 | met |
 | Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 13.9 ps (inputs, FF) | 6929131, release_1_3 (`make handoff`) | met |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25), in a clean checkout of 6929131 built from nothing (the same slice layout passed at e37161a) | 6929131, release_1_3 | met |
-| Sign-off, top | SIGNOFF PASS | not complete. The run at 6ae6c43, whose record held release 1.2's exception figures, ended SIGNOFF FAIL on `record` alone (`exceptions` 21 against 19 recorded, `excepted_endpoints` 268 against 138), with 29 checks passed, electrical 19 of 19, slack 63 of 63 and record's other 23 figures among them. The release run at f6ab460, whose record holds the renewed figures, had passed 22 checks and was in the timer's audits at landing. On 4eca1b6 the top had failed `crossings` and `electrical` (slew on the `test_mode` net) | 6ae6c43 and f6ab460, release_1_3 | open |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (record 25 of 25), in a clean checkout of f6ab460 on the layout of 6929131 built from nothing. A run at 6ae6c43, whose record still held release 1.2's exception figures, had failed `record` on those two alone; on 4eca1b6 the top had failed `crossings` and `electrical` (slew on the `test_mode` net) | f6ab460, release_1_3 | met |
 
 ## Open items
 
-- Release 1.3's top is not signed off at landing. Its release sign-off in a
-  clean checkout of f6ab460 had passed 22 checks and was in the timer's
-  audits (exceptions, clocks, constrained, sdc), which take about 25 to 40
-  minutes a mode, one mode at a time. The run at 6ae6c43 on the same build,
-  whose record held release 1.2's exception figures, failed `record` on
-  those two alone. `make register-file-power`, which reads both sign-off
-  reports, was not run.
 - The trunk's rule is double spacing at the least width: M6 and M7 allow no
   0.064 um wire (their width tables list 0.032, 0.16, 0.288, 0.416 and
   0.544 um), so double width cannot be held, and a rule of 0.16 um routed
