@@ -46,7 +46,7 @@ DECERR (EXOKAY as well for an exclusive).
      - subbursts of up to 4 beats; legal exclusives and Non-modifiable bursts up to 16 beats, unsplit
    * - table entries per port and direction
      - 2
-     - ``OUTSTANDING`` (8)
+     - ``OUTSTANDING`` (16)
    * - write and read data FIFO
      - 4 beats each
      - 64 beats each
@@ -55,7 +55,7 @@ DECERR (EXOKAY as well for an exclusive).
      - 3
    * - W order queue
      - 2
-     - not yet sized
+     - 8
    * - W skid beyond the release latency
      - 3 beats (the largest unsplit burst)
      - 16 beats

@@ -151,8 +151,6 @@ its setup and hold times. Release 1.2's figures are in its run record.
   the scan port change that differed in small ways (a working build of the
   same floorplan ended at +45.0 ps); release 1.3's layout has +81.2 ps of
   setup at worst at the flow's last stage.
-- *lightship-axi protocol model* gives the design's table as `OUTSTANDING`
-  (8) where the slice sets 16.
 - The scan ports are timed in shift alone: func and mbist time no setup on
   them, and the sign-off configuration lists the slices' scan inputs as a
   static crossing, which the crossing check takes on its reason. Their hold
