@@ -7,6 +7,10 @@ SVA_DIR ?= $(or $(BUILD),build)/sva
 SVA_DESIGN ?= designs/lightship_axi.json
 SVA_THREADS ?= 4
 SVA_SEED ?= 1
+# A file of runs, one line of plusargs each, replaces the design description's
+# runs when set, and its logs go to their own folder.
+SVA_RUNS ?=
+SVA_BENCH ?= $(SVA_DIR)/bench
 SVA_MODELS = models/ICGx1_ASAP7_75t_L.sv models/fakeregfile_64x64.sv
 SVA_CHECKERS ?= tb/sva/slave_interface_checker.sv tb/sva/stall_monitor_checker.sv
 SVA_BINDS = tb/sva/checker_binds.sv
@@ -32,31 +36,36 @@ SVA_BAD_CASES = clean: refresh:u_port.a_refresh aw_held:u_port.a_aw_held w_held:
 SVA_SIM = timeout 120 poppy sim --seed $(SVA_SEED) --threads $(SVA_THREADS) --build-threads $(SVA_THREADS) \
   --timescale 1ns/1ps -timeout 120000000
 
-.PHONY: sva sva-bad sva-limit
+.PHONY: sva sva-bad sva-limit bench-rates
 
 # A run passes when the simulator exits 0 (no failed assertion), the bench
 # prints its pass line and every checker instance has reported.
-sva: $(SVA_CHECKERS) $(SVA_BINDS) $(SVA_MONITORS) $(SVA_DESIGN) scripts/bench_list.py
-	mkdir -p $(SVA_DIR)/bench
+sva: $(SVA_CHECKERS) $(SVA_BINDS) $(SVA_MONITORS) $(SVA_DESIGN) $(SVA_RUNS) scripts/bench_list.py
+	mkdir -p $(SVA_BENCH)
 	{ printf '%s\n' $(SVA_MODELS); python3 scripts/bench_list.py files $(SVA_DESIGN); \
-	  printf '%s\n' $(SVA_CHECKERS) $(SVA_BINDS) $(SVA_MONITORS); } > $(SVA_DIR)/bench/files.f
-	python3 scripts/bench_list.py runs $(SVA_DESIGN) > $(SVA_DIR)/bench/runs.txt
+	  printf '%s\n' $(SVA_CHECKERS) $(SVA_BINDS) $(SVA_MONITORS); } > $(SVA_BENCH)/files.f
+	$(if $(SVA_RUNS),cat $(SVA_RUNS),python3 scripts/bench_list.py runs $(SVA_DESIGN)) > $(SVA_BENCH)/runs.txt
 	@top=$$(python3 scripts/bench_list.py top $(SVA_DESIGN)); status=0; number=0; \
-	rm -f $(SVA_DIR)/bench/summary.txt; \
+	rm -f $(SVA_BENCH)/summary.txt; \
 	while read -r plusargs; do \
-	  number=$$((number + 1)); log=$(SVA_DIR)/bench/run$$number.log; start=$$(date +%s%N); \
-	  $(SVA_SIM) --cache $(SVA_DIR)/bench/cache --top $$top -f $(SVA_DIR)/bench/files.f $$plusargs \
+	  number=$$((number + 1)); log=$(SVA_BENCH)/run$$number.log; start=$$(date +%s%N); \
+	  $(SVA_SIM) --cache $(SVA_BENCH)/cache --top $$top -f $(SVA_BENCH)/files.f $$plusargs \
 	    > $$log 2>&1 < /dev/null; code=$$?; \
 	  seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  reports=$$(grep -c '^SVA .* passes:' $$log); \
 	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS$$' $$log && [ "$$reports" = $(SVA_INSTANCES) ]; then \
 	    result=pass; else result=FAIL; status=1; fi; \
 	  printf '%-40s %-4s %6d ms  exit %d, %d checker reports\n' "$$plusargs" $$result $$seconds $$code $$reports \
-	    | tee -a $(SVA_DIR)/bench/summary.txt; \
+	    | tee -a $(SVA_BENCH)/summary.txt; \
 	  if [ $$result = FAIL ]; then grep -A1 -E 'ProcAssertFail|^ERROR|BENCH FAIL' $$log | head -20; fi; \
-	done < $(SVA_DIR)/bench/runs.txt; \
-	test $$number -gt 0 || { echo "no bench runs in $(SVA_DESIGN)"; exit 1; }; \
+	done < $(SVA_BENCH)/runs.txt; \
+	test $$number -gt 0 || { echo "no bench runs in $(or $(SVA_RUNS),$(SVA_DESIGN))"; exit 1; }; \
 	exit $$status
+
+# The master port's rates under long Non-modifiable writes and the workload
+# with random memory types, with the checkers bound as in sva.
+bench-rates:
+	$(MAKE) sva SVA_RUNS=tests/cases/bench_rates/runs.txt SVA_BENCH=$(SVA_DIR)/bench_rates
 
 # A case passes when exactly its assertion fails and the harness reaches its
 # end; the clean case must exit 0 with no failure.
