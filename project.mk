@@ -31,6 +31,7 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) cdc-word
 	$(MAKE) sva
+	$(MAKE) bench-rates
 	$(MAKE) sva-bad
 	$(MAKE) pin-order-bad
 	$(MAKE) check-handoff-sdc-bad
