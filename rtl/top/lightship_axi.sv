@@ -371,11 +371,13 @@ module lightship_axi (
   // slice pin to the one at which the next register on the W bus samples the first beat.
   // Release register to east W register then takes SLICE_W_LATENCY + 7 edges in every
   // column: the release sample at the pin and six stages of column delay, stations and
-  // the W register. The skid holds every beat that can be in flight when WREADY falls
-  // plus an unsplit 16-beat exclusive.
+  // the W register. A beat leaves the master port two edges after the W register, and
+  // only then does the scheduler get its skid entry back. The skid therefore holds those
+  // W_RELEASE_LATENCY + 2 beats of one release plus a whole 16-beat subburst, so that
+  // unsplit 16-beat releases can follow each other with a beat in every cycle.
   localparam int SLICE_W_LATENCY = 5;
   localparam int W_RELEASE_LATENCY = SLICE_W_LATENCY + 7;
-  localparam int W_SKID_DEPTH = W_RELEASE_LATENCY + 16;
+  localparam int W_SKID_DEPTH = W_RELEASE_LATENCY + 18;
   localparam int W_ORDER_DEPTH = 8;
 
   // RESET

@@ -1,7 +1,7 @@
 // W register at the east end of the spine, W skid buffer and master port W register.
 module write_output #(
   parameter int WIDTH = 145,
-  parameter int SKID_DEPTH = 28,
+  parameter int SKID_DEPTH = 30,
   parameter int ORDER_DEPTH = 8
 ) (
   input  logic             clk,

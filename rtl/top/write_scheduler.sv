@@ -2,7 +2,7 @@
 module write_scheduler #(
   parameter int PORTS = 8,
   parameter int ORDER_DEPTH = 8,
-  parameter int SKID_DEPTH = 28,
+  parameter int SKID_DEPTH = 30,
   localparam int PORT_BITS = $clog2(PORTS),
   localparam int COLUMNS = PORTS / 2
 ) (
