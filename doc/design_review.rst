@@ -146,11 +146,12 @@ Second review
        beats when WREADY falls; waiting for 16 free entries in a 15-entry
        skid blocks every port.
      - high
-     - The skid holds the release latency plus 16 beats, and a subburst is
+     - The skid holds the release latency plus 18 beats, and a subburst is
        released only when the skid has room for all its beats, counting those
        in flight.
      - pipeline model; ``stalls`` run (master WREADY stalls during a 16-beat
-       narrow exclusive write)
+       narrow exclusive write); ``long_writes`` run (16-beat Non-modifiable
+       writes from every port, checked against 17.6 GB/s)
    * - DR-14
      - After a core reset in mid-traffic, responses the NoC returns for old
        requests match new requests with the same ID.

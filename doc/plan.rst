@@ -127,9 +127,13 @@ The protocol models settled the details of this scheme:
 - A write subburst is issued no earlier than the cycle after its last W beat
   was accepted.
 - W release counts the beats in flight and may start in the cycle in which
-  the previous release sends its last beat. With a skid of the release
-  latency plus the largest unsplit burst (16 beats) the skid never
-  overflows.
+  the previous release sends its last beat. The skid holds 30 beats, the
+  release latency of 12 cycles plus 18. A beat gives its entry back two
+  cycles after it reaches the W register, when it leaves the master port,
+  so at one beat a cycle the next release finds room for 16 beats just as
+  the previous one ends, and unsplit 16-beat releases keep a beat on the
+  master port in every cycle. The skid never overflows, since a release
+  waits for room for all its beats.
 
 Sizes and margins
 -----------------
@@ -433,8 +437,8 @@ modes were made on this RTL. From there on, an RTL change needs a reason from
 a sign-off report, a review finding or a failing test, named in its commit
 and in a run record.
 
-Six changes have been made since, and the RTL is now frozen at commit
-5770934.
+Seven changes have been made since, and the RTL is now frozen at commit
+d356179.
 
 .. list-table::
    :header-rows: 1
@@ -486,6 +490,12 @@ Six changes have been made since, and the RTL is now frozen at commit
      - The crossing's unit test (``make cdc-word``) fails on b2551fd: a
        source reset let ``held_word`` reload while the destination could
        still capture it.
+   * - The W skid holds the release latency plus 18 beats, 30 in all, where
+       it held 28 (commit d356179).
+     - The ``long_writes`` run (``make bench-rates``), every port writing
+       unsplit 16-beat Non-modifiable bursts, fails on 5770934: the master
+       port writes 15.648 GB/s, two idle W cycles after every subburst,
+       against 17.6 GB/s.
 
 The register adds a cycle to the eastern column's requests and none to its
 credits. The column's credit loop grows from four cycles to five, which its

@@ -58,7 +58,7 @@ DECERR (EXOKAY as well for an exclusive).
      - 8
    * - W skid beyond the release latency
      - 3 beats (the largest unsplit burst)
-     - 16 beats
+     - 18 beats (16 for the largest unsplit burst, 2 for the master port's W register)
    * - release latency
      - none, beats enter the skid in release order
      - equal for every column

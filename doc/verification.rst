@@ -69,9 +69,8 @@ Random bursts carry a random legal AxCACHE. It is Non-modifiable (0000 or
 0001) in about a third of them, so that FIXED, INCR and WRAP bursts of that
 kind appear in every run with random traffic but ``workload``. AxCACHE
 comes from a generator of its own, and the other fields of the random bursts
-are drawn as before. The ``workload`` run keeps AxCACHE at 0011, so that it
-measures the rate on Modifiable traffic, unless ``+random_cache`` is given.
-With it, the write rate falls below 17.6 GB/s (see *Runs*).
+are drawn as before. The ``workload`` run keeps AxCACHE at 0011 unless
+``+random_cache`` is given.
 
 Runs
 ----
@@ -95,10 +94,9 @@ is the longest at 6.4 s.
        4-beat bursts, the rest INCR, WRAP and FIXED of other lengths and
        sizes). The NoC accepts AR, AW and W in every cycle and returns R back
        to back. The rate is measured over a window of up to 3,000 cycles in
-       which every port still has work queued. AxCACHE is 0011. With
-       ``+random_cache`` (a third Non-modifiable, those of up to 16 beats
-       unsplit) writes reach 17.549, 17.578, 17.537 and 17.567 GB/s for seeds
-       1 to 4 and reads 17.602 (``make sva`` with those runs, RTL of 5770934).
+       which every port still has work queued, and the run fails if reads or
+       writes fall below 17.6 GB/s, one beat in every cycle. AxCACHE is 0011,
+       or random with ``+random_cache`` (see *Master port rates*).
      - ``read_gbytes_per_s``, ``write_gbytes_per_s``
      - DR-02 (full-rate reads)
    * - ``latency``
@@ -228,6 +226,39 @@ is the longest at 6.4 s.
      - The ``stalls`` run with another seed.
      -
      - DR-05
+
+Master port rates
+-----------------
+
+``make bench-rates`` runs the bench's runs listed in
+``tests/cases/bench_rates/runs.txt`` as ``make sva`` runs the design
+description's, with the checkers bound. They stay out of the sign-off bench,
+which holds twelve runs at most.
+
+- ``long_writes``: every port streams unsplit 16-beat INCR writes (AWSIZE 4,
+  AWCACHE 0000 or 0001, 64-byte aligned within a 4 KB page) with WVALID in
+  every cycle, into a NoC that holds AWREADY and WREADY high and returns each
+  B 8 cycles after the last beat. Over 3,000 cycles in which every port still
+  has writes queued, the master port must carry a W beat in every cycle
+  (17.6 GB/s). This makes the W scheduler release 16-beat subbursts back to
+  back, so the W skid must hold the beats still on their way to the master
+  port as well as the next release.
+- ``workload`` with ``+random_cache``, seeds 1 to 4: a third of the bursts
+  Non-modifiable, those of up to 16 beats unsplit, with the ``workload``
+  run's rate check.
+
+.. list-table:: ``make bench-rates`` on d356179 (W skid of 30) and on 5770934's RTL (28)
+   :header-rows: 1
+
+   * - Run
+     - d356179
+     - 5770934
+   * - ``long_writes``
+     - 17.602 GB/s, 3,000 W beats in 3,000 cycles, pass
+     - 15.648 GB/s, 16 beats every 18 cycles, fails
+   * - ``workload +random_cache``, seeds 1 to 4
+     - reads and writes 17.602 GB/s in each, pass
+     - writes 17.549, 17.578, 17.537 and 17.567 GB/s, fails
 
 Non-modifiable bursts
 ---------------------
