@@ -294,7 +294,7 @@ repeaters*).
        ``electrical`` check
    * - DR-23
      - The 16-sink cut leaves out nets such as the W bits into the skid's
-       28 entries, and one buffer for 32 sinks is a guess at the fanout
+       30 entries, and one buffer for 32 sinks is a guess at the fanout
        trees.
      - low
      - Such nets go to the stock repair, which runs on every net after the

@@ -670,8 +670,8 @@ bus-nets-top`` gives the three measured rows.
 Master port fences
 ~~~~~~~~~~~~~~~~~~
 
-Left free, the placer drew the W skid (4,060 registers, 28 entries of
-145 bits) to x = 400 to 500 um, about 250 um from the master port's pins. Its
+Left free, the placer drew the W skid (28 entries of 145 bits in that
+trial, 30 now) to x = 400 to 500 um, about 250 um from the master port's pins. Its
 read multiplexer then crowded the spine there, and the paths from
 ``m_axi_wready`` and ``m_axi_awready`` missed setup by up to 70 ps on the wire
 alone. Synthesis names gates apart from their module, so a fence drawn
@@ -691,12 +691,12 @@ test pins count as neither.
      - Gates
      - Rows
    * - W skid (``u_w_output``, ``u_w_scheduler.space``)
-     - 4,456
-     - 2,484
+     - 4,752
+     - 2,511
      - the whole east end
    * - return and output stages (``u_return``, both arbiters' ``u_output``)
      - 591
-     - 172
+     - 173
      - level with the spine
 
 The return and output stages are held level with the spine because, placed
@@ -888,11 +888,11 @@ Top scan chains
 ~~~~~~~~~~~~~~~
 
 Every register of the top except the synchronizers' first stages is a scan
-flop, 11,599 in all, 90 of them on ``cfg_clk``. They are stitched into six
+flop, 11,893 in all, 90 of them on ``cfg_clk``. They are stitched into six
 chains after global placement, in strips of equal count from west to east.
 The flops behind one clock gate follow each other, the gates taken by their
 distance from the scan input, and each group runs as a serpentine of 2.7 um
-columns. Ordered by place alone, the W skid's 28 gated entries left 1,500
+columns. Ordered by place alone, the W skid's gated entries left 1,500
 scan inputs that missed hold after the tree; grouped by gate, the hold misses
 after the tree fell from 6,991 to 2,558. The ``cfg_clk`` flops end the chain
 whose strip holds them, behind a ``DLLx1`` lockup latch open while ``clk`` is
