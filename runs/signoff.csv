@@ -9,19 +9,19 @@ lightship_axi,bench_roundtrip_write_gbytes_per_s,17.602
 lightship_axi,bench_singlebeat_read_requests_per_cycle,1
 lightship_axi,bench_singlebeat_write_requests_per_cycle,1
 lightship_axi,bench_write_gbytes_per_s,17.602
-lightship_axi,cell_area_um2,6504.95
+lightship_axi,cell_area_um2,6654.82
 lightship_axi,core_area_um2,114056
 lightship_axi,die_area_um2,114970
 lightship_axi,excepted_endpoints,268
 lightship_axi,exceptions,21
-lightship_axi,hold_slack_ns,0.00976
+lightship_axi,hold_slack_ns,0.009728
 lightship_axi,max_delays_ns,0.909
 lightship_axi,period_ns,0.909
 lightship_axi,power_mw,162.573
-lightship_axi,setup_slack_ns,0.076062
-lightship_axi,synth_cells,21594
+lightship_axi,setup_slack_ns,0.05301
+lightship_axi,synth_cells,21909
 lightship_axi,timed_endpoints,85801
-lightship_axi,wire_length_um,939455
+lightship_axi,wire_length_um,940814
 port_slice,bench_idle_ar_latency_cycles,8
 port_slice,bench_idle_aw_latency_cycles,8
 port_slice,bench_idle_r_latency_cycles,9
