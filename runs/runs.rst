@@ -355,6 +355,19 @@ is an estimate.
      - 3,705 slice
      - 6929131, RTL frozen at 5770934
      - release_1_3
+   * - both levels, release 1.4: the top laid out again with the W skid of 30
+     - make handoff and the targets of make signoff from bbed2ef: every
+       project check passes; the top's record renewed (ab31977); SIGNOFF
+       PASS for the slice; the top's sign-off with the release bars running
+       at landing, 21 checks passed
+     - 62.9 slice, 50.3 top (flow's last stage), 53.0 top (sign-off), 54.9 flat
+     - 0
+     - 3.9 slice, 10.1 top (flow's last stage), 9.7 top (sign-off), 8.2 flat
+     - 275 at global route (258 edges over the adjusted capacity)
+     - 0
+     - 3,705 slice, 6,655 top
+     - bbed2ef, RTL frozen at d356179
+     - release_1_4
 
 The RTL digest is the first 12 digits of the SHA-256 of ``rtl/common/*.sv``
 and ``rtl/slice/*.sv`` read in name order.
