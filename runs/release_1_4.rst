@@ -136,31 +136,46 @@ on the clean build, gave SIGNOFF PASS: 29 checks, record 25 of 25, mutants
 on the same slice layout. A first run of it in a checkout with no locked
 files beside it passed with ``lock`` not applicable, and was not counted.
 
-The top's sign-off with the release bars runs in a clean checkout of
-ab31977 on the same build. At landing it had passed lock, size, structure,
-design, bench (16 of 16), equiv, coverage (the same two branches left as in
-release 1.3), rtl, gatesim (24 of 24), placement, mutants (30 of 30; 19 of
-20 in control logic, survivor 109 as before), grid, crossings, macros, lvs,
-drc, parasitics, electrical (19 of 19), slack (63 of 63), corners and power,
-and was in the timer's audits (``mbist`` at SS after ``func``, about an hour
-each). Its timing reports give setup +53.0 ps (func, SS, ``m_axi_wready``
-into the enable of ``g_skid[21]``'s clock gate) and hold +9.7 ps (FF, a scan
-input of the AR queue). Its power check counts each slice at the 18.78 mW of
-the slice's own run; with the top's own 11.60 mW from its instance table
-that gives 161.80 mW for the block. ``ir``, ``clocks``, ``exceptions``,
-``constrained``, ``sdc``, ``routing``, ``levels``, ``goals`` and
-``record`` had not ended.
+The machine was replaced before the top's first release run ended, and that
+run was lost with its build folder; it had passed lock through power and
+was in the timer's audits. Both levels were then built from nothing once more,
+in a clean checkout of 22717b2 beside the locked limits (``make handoff``,
+7 minutes). The final DEFs were again ``b42f0023c338b1e5`` (slice) and
+``e8441dc771d6a250`` (top). On that build:
+
+- the slice's sign-off with the release bars gave SIGNOFF PASS in 10
+  minutes, with the figures above;
+- the top's sign-off with the release bars gave SIGNOFF PASS in 2 hours
+  2 minutes, 30 checks passed, record 25 of 25::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lightship_axi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  Its figures: setup +53.0 ps (func and mbist, SS, ``m_axi_wready`` into the
+  enable of ``g_skid[21]``'s clock gate), hold +9.7 ps (FF, a scan input of
+  the AR queue), slack 63 of 63, electrical 19 of 19, static IR drop 0.70%
+  on VDD (4.91 mV at ``u_slice0``) and 0.69% on VSS, block power 161.80 mW
+  with each slice at the 18.78 mW of its own run (51.0% below release
+  1.1's 329.88 mW), mutants 30 of 30 and 19 of 20 in control logic
+  (survivor 109 as before), coverage 99.81% of lines and 99.55% of
+  branches (the same two branches left as in release 1.3), 21 exceptions
+  covering 268 endpoints, 87,505 timed endpoints (85,801 recorded, 1.99%
+  above and within the record's 2%), ``levels`` reading the slice's PASS.
+  The timer's audits took about 22 minutes per mode at SS, one mode at a
+  time.
+
+``make register-file-power`` on the two release runs: slice 18.775 mW,
+register file clock pins 2.772 mW, block as run and derived 161.798 mW.
 
 A CI-like run of ``.ci/run`` in a clean checkout of ab31977 with an empty
-home passed in 21 minutes, ``make bench-rates`` included.
+home passed in 21 minutes, ``make bench-rates`` included, and one at
+22717b2 (six threads) in 16 minutes.
 
 Not run or not met
 ------------------
 
-- The top's record keeps release 1.3's exceptions (21), excepted endpoints
-  (268), timed endpoints and power; the record run left the timer's audits
-  and the slices' own power out. The release run compares all of them
-  again.
-- The top's release sign-off had not ended at landing.
+- The top's record kept release 1.3's power (162.573 mW) and timed
+  endpoints (85,801); the release run measured 161.80 mW and 87,505, both
+  within the record's 2%.
 - The setup on the W skid's clock gate enables still changes from layout to
   layout; it is the top's worst path at +50.3 ps.

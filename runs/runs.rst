@@ -357,9 +357,10 @@ is an estimate.
      - release_1_3
    * - both levels, release 1.4: the top laid out again with the W skid of 30
      - make handoff and the targets of make signoff from bbed2ef: every
-       project check passes; the top's record renewed (ab31977); SIGNOFF
-       PASS for the slice; the top's sign-off with the release bars running
-       at landing, 21 checks passed
+       project check passes; the top's record renewed (ab31977); built
+       again from nothing at 22717b2 with the same final DEFs, SIGNOFF PASS
+       with the release bars for the slice and for the top (30 checks,
+       record 25 of 25, IR 0.70%, block power 161.80 mW)
      - 62.9 slice, 50.3 top (flow's last stage), 53.0 top (sign-off), 54.9 flat
      - 0
      - 3.9 slice, 10.1 top (flow's last stage), 9.7 top (sign-off), 8.2 flat

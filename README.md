@@ -12,14 +12,14 @@ of the configuration ring and scan chains.
 
 ![routed top](runs/lightship_axi_routed.png)
 
-Release 1.4 (commit ab31977, *Release 1.4: 16-beat Non-modifiable writes at
+Release 1.4 (commit 22717b2, *Release 1.4: 16-beat Non-modifiable writes at
 full rate*, `runs/release_1_4.rst`) gives the W skid the release latency plus
 18 beats, 30 in all, so that unsplit 16-beat writes keep a W beat on the
 master port in every cycle. The bench's `long_writes` run and the `workload`
 run with random AxCACHE check that rate (`make bench-rates`). The top is laid
 out again from nothing at bbed2ef; the slice's layout is release 1.3's.
-The slice's release sign-off gave SIGNOFF PASS; the top's was still running
-at landing, with every check passed so far (see the table).
+Both levels' release sign-offs gave SIGNOFF PASS, in a clean checkout of
+22717b2 on a layout built from nothing.
 Release 1.3 (commit f6ab460, *Release 1.3: Non-modifiable bursts, reset
 entry, held words and stated checks*, `runs/release_1_3.rst`) keeps a
 Non-modifiable burst of up to 16 beats whole, as AXI4 requires, and moved all
@@ -37,9 +37,10 @@ record in `runs/` that holds them. Rows naming bbed2ef come from release
 1.4's run (*Release 1.4: 16-beat Non-modifiable writes at full rate*,
 `runs/release_1_4.rst`): a clean checkout of that commit beside the locked
 limits, built from nothing with `make handoff`, then the targets of `make
-signoff` with the release bars. The slice's sign-off ran in a clean
-checkout of 586e606 and the top's in one of ab31977 on that build; they
-differ from bbed2ef in documents and, for the top, in its record. Rows
+signoff` with the release bars. The sign-off runs of both levels with the
+release bars ran in a clean checkout of 22717b2, built from nothing once more
+with the same final DEFs; 22717b2 differs from bbed2ef in documents and in
+the top's record. Rows
 naming d356179 come from runs of the bench on that RTL, the same as
 bbed2ef's. The figures marked *estimate* rest on the register file's
 typical-only view, which the constraints derate by 10% on its delays and
@@ -57,7 +58,7 @@ run records.
 | Test ports on the east edge (requirement 7) | every test port, `scan_in[29:0]` and `scan_out[29:0]` among them | all 60 scan ports on the east edge (`doc/pin_order_lightship_axi.rst`); the slices' 48 chain nets run along the edge rows behind planned repeaters | bbed2ef, release_1_4 | met |
 | Memory BIST, all 32 macros, gate level | within 5,000 cycles | 32 of 32 pass, 1,289 cycles, flat on the routed netlists (`make bist-gate`); the broken case flags its stuck macro alone | bbed2ef, release_1_4 | met |
 | Slice power, workload run | at most the plan's derived 18.90 mW plus 10% | 18.78 mW | bbed2ef, release_1_4 (slice sign-off `power`) | met |
-| Block power, workload run | at least 40% below release 1.1's 329.88 mW | 161.80 mW, 51.0% below, *estimate*: the top's own 11.60 mW from the power check's instance table and each slice at the 18.78 mW of its own run, as the check counts them (release 1.3: 161.72 mW); the run's total was not yet written at landing | bbed2ef, release_1_4 (top sign-off `power` passed) | met |
+| Block power, workload run | at least 40% below release 1.1's 329.88 mW | 161.80 mW, 51.0% below, *estimate*: the top's own 11.60 mW and each slice at the 18.78 mW of its own run, as the power check counts them; `make register-file-power` gives 161.798 mW as run and derived | bbed2ef, release_1_4 (top sign-off `power`) | met |
 | Slice timing, all modes and corners | 0 ps or more | setup +62.9 ps (func, SS), hold +3.9 ps (shift, FF); *estimate* on the register file paths | bbed2ef, release_1_4 (slice sign-off `slack`) | met |
 | Top timing, all modes and corners | 0 ps or more | sign-off setup +53.0 ps, hold +9.7 ps (`slack` 63 of 63 items); at the flow's last stage +50.3 ps (SS, `m_axi_wready` into a W skid clock gate) and +10.1 ps (FF) | bbed2ef, release_1_4 (top sign-off) | met |
 | Flat timing across both levels | 0 ps or more, every driver with loads annotated | met in func, mbist and shift; setup +54.9 ps (func, SS), hold +8.2 ps (every mode, FF), *estimate*; 218,957 of 219,038 drivers annotated, the other 81 without loads (`make flat-timing-top`); the broken case fails (`make flat-timing-bad`) | bbed2ef, release_1_4 | met |
@@ -65,7 +66,7 @@ run records.
 | Top clock skew, top and slice registers | at most 30 ps (check); 25 ps at SS and FF (releases 1.1 and 1.2) | 21.4 ps at SS, 17.3 ps at FF | bbed2ef, release_1_4 (final checks) | met |
 | Slice clock skew | at most 15 ps | 14.6 ps at SS, 9.7 ps at FF; register files 25.8 ps (SS) and 17.0 ps (FF) ahead of the flops' mean; insertion 201.3 ps (SS), 117.8 ps (FF) | bbed2ef, release_1_4 (final checks) | met |
 | Slice static IR drop | 1% of the 3% | 0.22% (VSS; VDD 0.21%) | bbed2ef, release_1_4 (slice sign-off `ir`) | met |
-| Top static IR drop | 2% of the 3% | not yet read: the top's `ir` check was still running at landing (0.70% in release 1.3) | bbed2ef, release_1_4 (top sign-off `ir`) | open |
+| Top static IR drop | 2% of the 3% | 0.70% (VDD, 4.91 mV at `u_slice0`; VSS 0.69%) | bbed2ef, release_1_4 (top sign-off `ir`) | met |
 | Macro paths, setup slack with collars | at least 45 ps | 378.3 ps worst (mbist, into the macro), *estimate* | bbed2ef, release_1_4 (final checks) | met |
 | Register file clock gate enables, setup slack | at least 45 ps in func and mbist at SS | 485.7 ps worst (func); macro clock pin slew 43.3 ps at worst against the 227 ps that the macro's typical tables reach | bbed2ef, release_1_4 (final checks) | met |
 | SLVT share | at most 28% of cells | slice 0.3%, top 1.0% | bbed2ef, release_1_4 (final checks) | met |
@@ -79,10 +80,10 @@ run records.
 | Top cell area | below release 1.0.1's 7,889 um2 | 6,655 um2 at the flow's last stage (sign-off `placement` passed) | bbed2ef, release_1_4 | met |
 | Mutants, slice | the sign-off command's bars: 85% of all, 70% of control logic | 29 of 30, the survivor a gate's test enable held high, which changes power alone (*lightship-axi verification*); 20 of 20 (2 more equivalent) | bbed2ef, release_1_4 | met |
 | Mutants, top | the same bars | 30 of 30; 19 of 20 in control logic (2 more equivalent), the survivor the held-word crossing's settle count held at 0 (see Open items) | bbed2ef, release_1_4 | met |
-| Line and branch coverage | the sign-off command's bar: 90% | slice 99.74% and 99.70%; top passed with two branches left (`mbist_collar.sv:131`, `mbist_controller.sv:126`) | bbed2ef, release_1_4 | met |
+| Line and branch coverage | the sign-off command's bar: 90% | slice 99.74% and 99.70%; top 99.81% and 99.55%, two branches left (`mbist_collar.sv:131`, `mbist_controller.sv:126`) | bbed2ef, release_1_4 | met |
 | Plain hand-off SDC | reads as the mode's own constraints | 18 of 18 files the same; worst top port hold 15.3 ps (inputs, FF) | bbed2ef, release_1_4 (`make handoff`) | met |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25), in a clean checkout of 586e606 on the layout of bbed2ef built from nothing | bbed2ef, release_1_4 | met |
-| Sign-off, top | SIGNOFF PASS | running at landing with the release bars in a clean checkout of ab31977: 21 checks passed (lock through power, `slack` 63 of 63, `electrical` 19 of 19, mutants and coverage as above); `ir`, the timer's audits (`clocks`, `exceptions`, `constrained`, `sdc`), `routing`, `levels`, `goals` and `record` had not ended | ab31977, release_1_4 | open |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (record 25 of 25), in a clean checkout of 22717b2 on the layout of bbed2ef built from nothing, and before that in one of 586e606 | bbed2ef, release_1_4 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars (record 25 of 25, `slack` 63 of 63, `electrical` 19 of 19, `levels` reading the slice's PASS), in a clean checkout of 22717b2 on the layout of bbed2ef built from nothing | bbed2ef, release_1_4 | met |
 
 ## Open items
 
