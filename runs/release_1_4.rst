@@ -167,6 +167,13 @@ in a clean checkout of 22717b2 beside the locked limits (``make handoff``,
 ``make register-file-power`` on the two release runs: slice 18.775 mW,
 register file clock pins 2.772 mW, block as run and derived 161.798 mW.
 
+The project's own checks of ``make signoff`` ran again on that build and
+passed with the first build's figures: scan shift 30 of 30 (2,506 shifts)
+and its broken chains, the gate-level BIST 32 of 32 in 1,289 cycles and its
+stuck macro, the four-state check 82 of 82, flat timing in every mode
+(218,957 of 219,038 drivers annotated) and its broken case, the final
+checks and the repeater moves.
+
 A CI-like run of ``.ci/run`` in a clean checkout of ab31977 with an empty
 home passed in 21 minutes, ``make bench-rates`` included, and one at
 22717b2 (six threads) in 16 minutes.
