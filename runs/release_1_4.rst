@@ -164,6 +164,13 @@ in a clean checkout of 22717b2 beside the locked limits (``make handoff``,
   The timer's audits took about 22 minutes per mode at SS, one mode at a
   time.
 
+After the release runs, a record run of ``power``, ``constrained`` and
+``exceptions`` on the same build renewed the two figures that the record
+still held from release 1.3: block power 161.798 mW (was 162.573) and timed
+endpoints 87,505 (was 85,801). It measured 21 exceptions covering 268
+endpoints, as recorded. The release runs compared against the old figures,
+and both were within the record's 2%.
+
 ``make register-file-power`` on the two release runs: slice 18.775 mW,
 register file clock pins 2.772 mW, block as run and derived 161.798 mW.
 
@@ -181,8 +188,5 @@ home passed in 21 minutes, ``make bench-rates`` included, and one at
 Not run or not met
 ------------------
 
-- The top's record kept release 1.3's power (162.573 mW) and timed
-  endpoints (85,801); the release run measured 161.80 mW and 87,505, both
-  within the record's 2%.
 - The setup on the W skid's clock gate enables still changes from layout to
   layout; it is the top's worst path at +50.3 ps.

@@ -17,10 +17,10 @@ lightship_axi,exceptions,21
 lightship_axi,hold_slack_ns,0.009728
 lightship_axi,max_delays_ns,0.909
 lightship_axi,period_ns,0.909
-lightship_axi,power_mw,162.573
+lightship_axi,power_mw,161.798
 lightship_axi,setup_slack_ns,0.05301
 lightship_axi,synth_cells,21909
-lightship_axi,timed_endpoints,85801
+lightship_axi,timed_endpoints,87505
 lightship_axi,wire_length_um,940814
 port_slice,bench_idle_ar_latency_cycles,8
 port_slice,bench_idle_aw_latency_cycles,8
